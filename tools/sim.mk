@@ -94,3 +94,13 @@ scan-sim-selftest:
 	  echo "scan-sim-selftest: an open scan input went unnoticed"; exit 1; fi
 	@grep -m1 "scan_out unknown after" $(SCAN_BUILD)/open_input.log
 	@echo "scan-sim-selftest: pass (the simulation failed on both)"
+
+# every register of the workload run dumped, for the activity of the drop analysis
+.PHONY: workload-dump
+
+workload-dump:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(BENCH_MODEL) $(BENCH_DESIGN) tb/iris_vpu_tb.sv > $(SIM_BUILD)/bench.f
+	@$(call SIM_RUN,$(SIM_BUILD)/bench.f,iris_vpu_tb,1,+test=workload +seed=1 -vcd $(SIM_BUILD)/workload.vcd +vcd_arrays,$(SIM_BUILD)/workload.log) \
+	  || { tail -20 $(SIM_BUILD)/workload.log; exit 1; }
+	@echo "workload-dump: $(SIM_BUILD)/workload.vcd"
