@@ -44,6 +44,14 @@ foreach group {0 1 2 3} {
     lappend ports scan_in[$chain] scan_out[$chain]
   }
   set group_clock [at_mean_arrival scan_clk$group]
+  # Groups 1 to 3 clock no register of the top outside the lanes, so they have no mean arrival
+  # here, and a bare clock would count their budgets from the test clock port, some 300 ps before
+  # any register that the data reaches. Their budgets count from the clock pin of the group's first
+  # lane instead, which is earlier than the mean arrival at the lanes' registers by the lane's own
+  # tree, so the window is the specification's or tighter. With ideal clocks the pin adds nothing.
+  if {[lsearch -exact $group_clock -reference_pin] < 0 && $group > 0} {
+    lappend group_clock -reference_pin [get_pins u_lane[expr {2 * $group}]/clk]
+  }
   set_input_delay {*}$group_clock -max 3000 [get_ports $ports -filter "direction == input"]
   set_input_delay {*}$group_clock -min 0 [get_ports $ports -filter "direction == input"]
   set_output_delay {*}$group_clock -max 3000 [get_ports $ports -filter "direction == output"]

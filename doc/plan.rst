@@ -766,6 +766,13 @@ the functional skew plus the spread between the test-clock pins and the roots.
 Because ``scan_en`` changes only while all four test clocks are low, a root
 switches between ``scan_clk<g>`` and ``scan_clk0`` without a glitch.
 
+The scan ports of groups 1 to 3 reach no register of the top outside the
+lanes, so the top has no mean arrival for their clocks. Their budgets in
+``shift`` count from the clock pin of the group's first lane instead. That pin
+is earlier than the mean arrival at the lanes' registers by the lane's own
+tree, so the window is the specification's or tighter, and the hold padding on
+these ports covers the lane's tree alone.
+
 ``ring_clk`` enters on the south edge and clocks the ring node only, through a
 sixth multiplexer beside the node that selects ``scan_clk0`` in test mode. The
 ring node is part of group 0.

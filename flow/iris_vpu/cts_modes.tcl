@@ -22,5 +22,17 @@ proc load_modes {} {
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
     source $constraints/iris_vpu_$mode.sdc
   }
+
+  # The lanes' scan inputs of groups 1 to 3 count from a lane's clock pin. After a repair with the
+  # usual 10 ps margin, sign-off still found two of them 9 ps short of hold at the fast corner, so
+  # they are repaired 20 ps beyond the budget.
+  set_mode shift
+  foreach group {1 2 3} {
+    set ports {}
+    for {set chain [expr {8 + 8 * $group}]} {$chain < 16 + 8 * $group} {incr chain} {
+      lappend ports scan_in\[$chain\]
+    }
+    set_input_delay -clock scan_clk$group -reference_pin [get_pins u_lane[expr {2 * $group}]/clk] -min -20 [get_ports $ports]
+  }
   set_mode func
 }
