@@ -14,14 +14,18 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # M7 straps over the whole die
-# They cross every M6 supply pin of the lanes and the band's M6 straps, VSS and VDD 5.4 um apart.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# They cross every M6 supply pin of the lanes and the band's M6 straps, VSS and VDD 2.7 um apart.
+# At twice this pitch the top's drop to the lane pins was 1.46% at 1.25 times the functional peak,
+# over its 1% share. Global routing needed no more wire at this pitch.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # mesh under the bumps
-# Bumps stand on a 50 um pitch with VSS 25 um from VDD, so each M8 and M9 strap runs under one
-# line of bumps of its own net.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.2
+# Bumps stand on a 50 um pitch with VSS 25 um from VDD, so each M9 strap runs under one line of
+# bumps of its own net, as wide as the bump. The M8 straps, at their largest width, feed every M7
+# strap each 6 um: fed only every 50 um, the thin M7 straps over the lanes lost about 15 mV at
+# 1.25 times the functional peak.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 16.0 -spacing 9.0 -pitch 50.0 -offset 5.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
