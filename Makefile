@@ -283,6 +283,40 @@ top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-final-views
 
+# hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
+# constraints and chain map
+VIEWS ?= build/views
+TOP_FINAL_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
+TOP_VIEW_FILES = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
+  SDC=$(@D)/iris_vpu_views.sdc LANE_VIEWS=$(TOP_FINAL_VIEWS) OUT_DIR=$(@D)
+
+$(VIEWS)/iris_lane/iris_lane.gds: $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/iris_lane.lef
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.gds $@
+	cp $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) $(@D)
+	cp $(LANE_RESULTS)/6_final.v $(@D)/iris_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(@D)/iris_lane.spef
+	cp $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_lane_scan_chains.txt
+	cp constraints/iris_lane_func.sdc constraints/iris_lane_shift.sdc constraints/iris_lane_capture.sdc $(@D)
+
+$(VIEWS)/iris_vpu/iris_vpu.gds: $(TOP_FINAL_RESULTS)/6_final.gds flow/iris_vpu/final_views.tcl constraints/iris_vpu_func.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/iris_vpu_func.sdc > $(@D)/iris_vpu_views.sdc
+	$(call layout_script,flow/iris_vpu/final_views.tcl,$(@D)/views_SS.log,CORNER=SS $(TOP_VIEW_FILES) LEF=$(@D)/iris_vpu.lef)
+	$(call layout_script,flow/iris_vpu/final_views.tcl,$(@D)/views_TT.log,CORNER=TT $(TOP_VIEW_FILES))
+	$(call layout_script,flow/iris_vpu/final_views.tcl,$(@D)/views_FF.log,CORNER=FF $(TOP_VIEW_FILES))
+	rm $(@D)/iris_vpu_views.sdc
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/iris_vpu.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/iris_vpu.spef
+	python3 flow/chain_map.py $(TOP_FINAL_RESULTS)/scan_chains.txt $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_vpu_scan_chains.txt
+	cp constraints/iris_vpu_func.sdc constraints/iris_vpu_shift.sdc constraints/iris_vpu_capture.sdc $(@D)
+	cp $< $@
+
+views: $(VIEWS)/iris_lane/iris_lane.gds $(VIEWS)/iris_vpu/iris_vpu.gds
+	ls -l $(VIEWS)/iris_lane $(VIEWS)/iris_vpu
+
+.PHONY: views
+
 # the test command: sources, bench and mutants at both levels, the four-state reset check, then both levels through placement
 SIGNOFF_ONLY ?= lock,design,bench,mutants
 
@@ -371,11 +405,107 @@ SLVT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP_RESUL
 slvt-share:
 	python3 checks/slvt_share.py --lane $(SLVT_LANE_NETLIST) --top $(SLVT_TOP_NETLIST)
 
-.PHONY: flat-timing clock-check slvt-share
+# outline, die area and utilization of each level's final layout
+UTIL_DIR ?= build/utilization
+
+utilization:
+	mkdir -p $(UTIL_DIR)
+	$(call layout_script,checks/utilization.tcl,$(UTIL_DIR)/iris_lane.log,ODB=$(LANE_RESULTS)/6_final.odb ROWS=$(UTIL_DIR)/iris_lane.rows)
+	$(call layout_script,checks/utilization.tcl,$(UTIL_DIR)/iris_vpu.log,ODB=$(TOP_RESULTS)/6_final.odb ROWS=$(UTIL_DIR)/iris_vpu.rows)
+	cat $(UTIL_DIR)/iris_lane.rows; tail -1 $(UTIL_DIR)/iris_vpu.rows
+
+# the lane's floorplan, with no cell placed yet, must fail
+utilization-selftest:
+	mkdir -p $(UTIL_DIR)
+	@if env ODB=$(LANE_RESULTS)/2_floorplan.odb ROWS=$(UTIL_DIR)/unplaced.rows $(PNR) -exit -no_splash -threads $(THREADS) \
+	  checks/utilization.tcl > $(UTIL_DIR)/unplaced.log 2>&1; then echo "utilization-selftest: unplaced cells went unnoticed"; exit 1; fi
+	@grep -m1 "cells are not placed" $(UTIL_DIR)/unplaced.log
+	@echo "utilization-selftest: pass (the check failed on the unplaced floorplan)"
+
+.PHONY: flat-timing clock-check slvt-share utilization utilization-selftest
+
+# static IR drop of both final levels at 1.25 times each mode's peak, added per rail
+# The lane's sessions run first, because the top takes the current that each lane draws at its pins.
+# A failed session leaves no rows, and the sum fails on that after the other sessions have run.
+IR_DIR ?= build/ir
+IR_ACTIVITY ?= checks/ir_activity.tsv
+IR_LANE_FILES = ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef
+IR_TOP_FILES = ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+  LANE_LIB=$(LANE_VIEWS)/iris_lane_SS.lib LANE_PINS=$(IR_DIR)/work/lane_$(2)
+
+# $(call ir_session,LEVEL,MODE,BUMPS,ROWS): one level in one mode
+define ir_session
+	-$(call layout_script,checks/ir_drop.tcl,$(basename $(4)).log,LEVEL=$(1) MODE=$(2) \
+	  SDC=constraints/iris_$(if $(filter lane,$(1)),lane,vpu)_$(2).sdc ACTIVITY=$(IR_ACTIVITY) \
+	  $(if $(filter lane,$(1)),$(IR_LANE_FILES),$(IR_TOP_FILES)) BUMPS=$(3) WORK=$(dir $(4))work ROWS=$(4))
+endef
+
+IR_SESSIONS = lane_func lane_shift top_func top_shift
+define ir_sessions
+	$(foreach session,$(IR_SESSIONS),
+	$(call ir_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(IR_DIR)/bumps,$(IR_DIR)/$(session).rows))
+endef
+
+ir-drop:
+	rm -rf $(IR_DIR)/*.rows* $(IR_DIR)/work
+	mkdir -p $(IR_DIR)
+	python3 checks/ir_drop.py sources signoff/iris_vpu.toml -o $(IR_DIR)/bumps
+	$(ir_sessions)
+	python3 checks/ir_drop.py sum $(foreach session,$(IR_SESSIONS),$(IR_DIR)/$(session).rows)
+
+# the sum must pass on rows within the limits and fail on each bad input below, and cutting the
+# top's sources to one bump must raise its drop
+# The rows within the limits are the measured ones with every drop set to 6 mV in the lane and 3 mV
+# at the top, so that each failure comes from the one change made to them.
+IR_SELFTEST = $(IR_DIR)/selftest
+IR_GOOD_ROWS = $(foreach session,$(IR_SESSIONS),$(IR_SELFTEST)/good_$(session).rows)
+
+# $(call ir_must_fail,CASE,ROWS,MESSAGE)
+define ir_must_fail
+	@if python3 checks/ir_drop.py sum $(2) > $(IR_SELFTEST)/$(1).log; then \
+	  echo "ir-drop-selftest: $(1) went unnoticed"; exit 1; fi
+	@grep -E "$(3)" $(IR_SELFTEST)/$(1).log || { \
+	  echo "ir-drop-selftest: $(1) failed for another reason"; cat $(IR_SELFTEST)/$(1).log; exit 1; }
+endef
+
+ir-drop-selftest:
+	@for session in $(IR_SESSIONS); do test -s $(IR_DIR)/$$session.rows || { \
+	  echo "ir-drop-selftest: $(IR_DIR)/$$session.rows is missing, run ir-drop first"; exit 1; }; done
+	rm -rf $(IR_SELFTEST) && mkdir -p $(IR_SELFTEST)
+	for session in $(IR_SESSIONS); do \
+	  awk -F'\t' -v OFS='\t' 'FNR > 1 && $$1 == "lane" { $$4 = "6.00" } FNR > 1 && $$1 == "top" { $$4 = "3.00" } { print }' \
+	    $(IR_DIR)/$$session.rows > $(IR_SELFTEST)/good_$$session.rows; done
+	python3 checks/ir_drop.py sum $(IR_GOOD_ROWS) > $(IR_SELFTEST)/good.log || { \
+	  echo "ir-drop-selftest: the sum failed on rows within the limits"; cat $(IR_SELFTEST)/good.log; exit 1; }
+	awk -F'\t' -v OFS='\t' '$$3 == "VDD" { $$4 = "13.00" } { print }' $(IR_SELFTEST)/good_lane_func.rows > $(IR_SELFTEST)/lane_over.rows
+	$(call ir_must_fail,lane_over,$(subst good_lane_func,lane_over,$(IR_GOOD_ROWS)),func VDD: .* lane 2.06% against 2%)
+	awk -F'\t' -v OFS='\t' '$$3 == "VSS" { $$4 = "7.00" } { print }' $(IR_SELFTEST)/good_top_shift.rows > $(IR_SELFTEST)/top_over.rows
+	$(call ir_must_fail,top_over,$(subst good_top_shift,top_over,$(IR_GOOD_ROWS)),shift VSS: .* top 1.11% against 1%)
+	awk -F'\t' -v OFS='\t' '$$3 == "VSS" { $$4 = "n/a" } { print }' $(IR_SELFTEST)/good_top_func.rows > $(IR_SELFTEST)/unread.rows
+	$(call ir_must_fail,unread,$(subst good_top_func,unread,$(IR_GOOD_ROWS)),unparsed row)
+	$(call ir_must_fail,missing,$(subst good_top_func,missing,$(IR_GOOD_ROWS)),no result in .*missing.rows)
+	python3 checks/ir_drop.py sources signoff/iris_vpu.toml -o $(IR_SELFTEST)/bumps --bumps 1
+	$(call ir_session,top,func,$(IR_SELFTEST)/bumps,$(IR_SELFTEST)/one_bump.rows)
+	$(call ir_must_fail,one_bump,$(subst good_top_func,one_bump,$(IR_GOOD_ROWS)),func VDD: .* top [0-9.]+% against 1%)
+	@awk -F'\t' 'FNR == 1 { file++ } $$3 == "VDD" { drop[file] = $$4 } \
+	  END { printf "top func VDD: %s mV from every bump, %s mV from one\n", drop[1], drop[2]; exit !(drop[2] > 5 * drop[1]) }' \
+	  $(IR_DIR)/top_func.rows $(IR_SELFTEST)/one_bump.rows || { \
+	  echo "ir-drop-selftest: one bump left the drop nearly as it was"; exit 1; }
+	@echo "ir-drop-selftest: pass (rows within the limits passed, and the sum failed on all five)"
+
+# register activity of the FMA stream, from a dump of every register in the bench's workload run
+WORKLOAD_VCD ?= $(SIM_BUILD)/workload.vcd
+WORKLOAD_LOG ?= $(SIM_BUILD)/workload.log
+
+ir-activity: workload-dump
+	python3 checks/ir_drop.py activity $(WORKLOAD_VCD) --log $(WORKLOAD_LOG) \
+	  --lane $(LANE_RESULTS)/6_final.v --top $(TOP_RESULTS)/6_final.v -o $(IR_ACTIVITY)
+
+.PHONY: ir-drop ir-drop-selftest ir-activity
 
 # every level to GDS and through its sign-off, then the project's checks on the final layouts
 .PHONY: signoff
 
 signoff: lane-signoff top-back-signoff
-	$(MAKE) --no-print-directory flat-timing clock-check slvt-share TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
+	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
 	$(MAKE) --no-print-directory scan-sim TOP_BUILD=$(TOP_FINAL_BUILD) SCAN_STAGE=6_final

@@ -891,6 +891,27 @@ modelled by its footprint on the M9 straps beneath it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - layer
+     - width
+     - pitch per rail
+     - role
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - crosses every lane supply pin and the band's M6 straps
+   * - M8
+     - 2.0 um
+     - 6.0 um
+     - feeds the M7 straps, at the layer's largest width
+   * - M9
+     - 16.0 um
+     - 50.0 um
+     - one strap under each line of bumps, as wide as a bump
+
+.. list-table::
+   :header-rows: 1
    :widths: 50 25 25
 
    * - static IR drop, per rail
@@ -1119,8 +1140,8 @@ is held high in both.
 Project checks
 --------------
 
-Sign-off times each level alone, the top by the lane's abstract, so three
-checks of the project's own measure the targets that need the whole block.
+Sign-off times each level alone, the top by the lane's abstract, so the
+project's own checks measure the targets that need the whole block.
 Each prints one table, and it fails when a row misses its limit or when an
 input can't be read.
 
@@ -1149,6 +1170,33 @@ input can't be read.
      - SLVT standard cells among all standard cells of the lane, of the top's
        own logic and of the block with its eight lanes
      - 35%
+   * - ``ir-drop``
+     - static drop of each rail at SS at 1.25 times the peak power of
+       ``func`` and of ``shift``, for each level and added across levels
+     - 1% top, 2% lane, 3% added
+   * - ``utilization``
+     - outline, die area and utilization of each level's final layout
+     - none, recorded for the outline goal
+
+The drop analysis runs the router's static power-grid solver on each level's
+final database. The lane is fed at its M6 supply pins, the top at the bump
+footprints of the sign-off configuration. The functional peak takes the flop
+toggle rates of the 32-cycle window of the ``workload`` run's FMA stream that
+toggles the most flops, measured per unit from a dump of every register
+(``make ir-activity``, which writes the committed table of rates), at
+850 MHz. The shift peak toggles every flop and input with probability 0.5 in
+each 10 ns test cycle. The logic takes its activity from the flops through the
+cells' functions, without glitches. Each SRAM is set to its mode's fixed power.
+The grid is linear and every cell draws a fixed current, so each figure is
+solved at the peak and then scaled by 1.25. At the top the lanes draw no power
+of their own. Instead, the current that the lane's session measures flowing
+into the lane at each point of its M6 pins is drawn at the same point of every
+lane instance, so that the top's drop ends at the lane pins and the lane's own
+drop adds to it. The lane's M5 straps, a parallel path under its pins, are left
+out of the top's solve, which makes the top's figure a little pessimistic.
+
+The utilization counts logic cells, taps and macros over the core area. Fill
+and decap cells are left out.
 
 The timing checks link the top's netlist with all eight lanes on the lane's
 netlist and read each level's parasitics, the lane's once for every instance.
