@@ -329,7 +329,8 @@ ci-function:
 ci: ci-function xcheck lane-ci top-ci scan-sim
 
 # the scan simulation reads the placed netlists and chain maps
-scan-sim scan-sim-selftest: $(LANE_DEF) $(TOP_DEF)
+# Any other stage is only read, so that a run on the final netlists never starts the flow.
+scan-sim scan-sim-selftest: $(if $(filter 3_place,$(SCAN_STAGE)),$(LANE_DEF) $(TOP_DEF))
 
 # protocol models, outside CI
 model:

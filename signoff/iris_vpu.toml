@@ -232,6 +232,20 @@ scheme = "qualified"
 from = ["u_ring.status_hold"]
 reason = "status copy held in the core domain, taken by the ring only after the synchronized status toggle changes"
 
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["disp_op[7]", "disp_op[13]", "disp_op[14]", "disp_op[15]", "disp_op[40]", "disp_op[41]", "disp_op[42]", "disp_op[43]",
+  "disp_op[44]", "disp_op[45]", "disp_op[46]", "disp_op[47]", "disp_op[48]", "disp_op[49]", "disp_op[50]", "disp_op[51]",
+  "disp_op[52]", "disp_op[53]", "disp_op[54]", "disp_op[55]"]
+reason = "reserved bits of the operation word, which the interface's field map says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["lsu_alloc_tag[0]", "lsu_alloc_tag[1]", "lsu_alloc_tag[2]", "lsu_alloc_tag[3]", "lsu_alloc_tag[4]", "lsu_alloc_tag[5]",
+  "lsu_alloc_tag[6]", "lsu_alloc_tag[7]"]
+reason = "allocations come in dispatch order, so the load queue pairs each with its oldest waiting load; the tag is compared with that load's only by a simulation assertion"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
