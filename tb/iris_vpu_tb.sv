@@ -2184,6 +2184,50 @@ module iris_vpu_tb;
                      banks[0], spacing, load.op.describe()));
   endtask
 
+  // operations that read one bank twice a segment and two others once
+  // every other one reads its first source from another bank, so at each boundary the older operation's
+  // last slot waits on the shared bank for a later source while the younger one's first slot waits on
+  // it for its first source
+  task automatic shared_bank_train(int operations);
+    int banks[$];
+    int shared[2];
+    int single[2];
+    int dst;
+    logic [3:0] func;
+    int seg_last;
+    flight items[$];
+    for (int b = 0; b < 5; b++)
+      banks.push_back(b);
+    shuffle(banks);
+    for (int k = 0; k < 2; k++) begin
+      take_register(banks[0], shared[k]);
+      pinned[shared[k]] = 1;
+      take_register(banks[1 + k], single[k]);
+      pinned[single[k]] = 1;
+    end
+    for (int i = 0; i < operations; i++) begin
+      take_register(banks[3], dst);
+      pinned[dst] = 1;
+      func = 4'(rng_test.below(4));
+      seg_last = rng_test.range(15, 31);
+      if (i % 2 == 0)
+        items.push_back(push(make_fp(func, dst, single[0], shared[0], shared[1], seg_last)));
+      else
+        items.push_back(push(make_fp(func, dst, shared[1], shared[0], single[1], seg_last)));
+    end
+    pinned = 0;
+    wait_idle(8000);
+
+    // the shared bank gives one read a cycle, oldest slot first, and is read in every cycle, so each
+    // operation's last read comes two cycles a segment after the previous one's, and the path from
+    // there to the completion is the same for all
+    for (int i = 1; i < operations; i++)
+      if (items[i].completed_at - items[i - 1].completed_at != 2 * (items[i].op.seg_last + 1))
+        fail($sformatf("%s completed %0d cycles after %s, expected %0d at two reads of bank %0d a segment",
+                       items[i].op.describe(), items[i].completed_at - items[i - 1].completed_at,
+                       items[i - 1].op.describe(), 2 * (items[i].op.seg_last + 1), banks[0]));
+  endtask
+
   // sources sharing a bank, reads against a buffered write and loads into a busy bank
   task automatic test_banks();
     int bank;
@@ -2255,6 +2299,13 @@ module iris_vpu_tb;
     st_ready_percent = 100;
     for (int i = 0; i < 3; i++)
       stream_beside_load(6, 50 + 20 * i);
+
+    // from idle, so that no buffered write is left for the shared bank
+    for (int i = 0; i < 6; i++) begin
+      repeat (40)
+        next_cycle();
+      shared_bank_train(6);
+    end
     store_registers({REGISTERS{1'b1}});
   endtask
 
