@@ -1015,6 +1015,23 @@ reference model in every run.
    * - ``reset_ring``
      - ring reset alone in mid-traffic, after odd and even numbers of
        configuration writes
+   * - ``fp``
+     - mixed floating-point traffic in all four rounding modes, with exact
+       data where single elements decide the flags
+   * - ``int``
+     - mixed integer traffic on 32-bit and 64-bit elements
+   * - ``ring``
+     - every ring address read and written, packets passed on, and the
+       status registers
+   * - ``cases``
+     - directed cases swept over their delays: a copy at a load event, loads
+       behind and over buffered results, a consumer at its allocation or set
+       event, a second result behind the first, back-to-back dispatch and two
+       load events together
+   * - ``banks``
+     - sources sharing a bank, reads against a buffered write, loads into a
+       busy bank, and trains that read one bank twice a segment, whose
+       completions must come two cycles a segment apart
 
 Every reset run makes an access in the first cycle after the reset ends. The
 project's own scripts add a shift simulation through all 40 chains with
