@@ -177,6 +177,38 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
   if {$level eq "top"} {
     set sources($net) [file join $::env(BUMPS) $net.csv]
+
+    # The solver takes a point that misses its net's metal to the nearest node, so each bump point
+    # must lie on an M9 wire of its own net.
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+        lappend straps [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$sbox $edge] }]
+      }
+    }
+    set in [open $sources($net)]
+    set points 0
+    while {[gets $in line] >= 0} {
+      lassign [split $line ,] x y
+      if {![string is double -strict [string trim $x]]} continue
+      incr points
+      set covered 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        error "bump point ([string trim $x], [string trim $y]) lies on no M9 wire of $net"
+      }
+    }
+    close $in
+    if {!$points} {
+      error "no bump points in $sources($net)"
+    }
     continue
   }
   set sources($net) $work/${level}_${mode}_$net.vsrc

@@ -34,166 +34,158 @@ lib = { slow = "$build/lane_views/iris_lane_SS.lib", typical = "$build/lane_view
 name = "fakeram_256x64"
 
 # bumps
-# Each rail's bumps stand on a 50 um pitch, over the crossings of its own M8 and M9 straps, with VDD
-# 25 um from VSS in both directions. A bump is a 16 um pad, given by five points 4 um apart along
-# the M9 strap beneath it.
+# Each rail's bumps stand on a 50 um pitch, centred on its own 16 um M9 straps, with VDD 25 um
+# from VSS in both directions. A bump is a 16 um pad, given by five points 4 um apart along the
+# middle of the strap beneath it. The die's west edge has no VSS strap within reach of a bump, so
+# VSS has eight columns of bumps and VDD nine.
 [power]
 sources.VDD = [
-  ["M9", 38.28, 30.28], ["M9", 38.28, 34.28], ["M9", 38.28, 38.28], ["M9", 38.28, 42.28], ["M9", 38.28, 46.28],
-  ["M9", 38.28, 80.28], ["M9", 38.28, 84.28], ["M9", 38.28, 88.28], ["M9", 38.28, 92.28], ["M9", 38.28, 96.28],
-  ["M9", 38.28, 130.28], ["M9", 38.28, 134.28], ["M9", 38.28, 138.28], ["M9", 38.28, 142.28], ["M9", 38.28, 146.28],
-  ["M9", 38.28, 180.28], ["M9", 38.28, 184.28], ["M9", 38.28, 188.28], ["M9", 38.28, 192.28], ["M9", 38.28, 196.28],
-  ["M9", 38.28, 230.28], ["M9", 38.28, 234.28], ["M9", 38.28, 238.28], ["M9", 38.28, 242.28], ["M9", 38.28, 246.28],
-  ["M9", 38.28, 280.28], ["M9", 38.28, 284.28], ["M9", 38.28, 288.28], ["M9", 38.28, 292.28], ["M9", 38.28, 296.28],
-  ["M9", 38.28, 330.28], ["M9", 38.28, 334.28], ["M9", 38.28, 338.28], ["M9", 38.28, 342.28], ["M9", 38.28, 346.28],
-  ["M9", 38.28, 380.28], ["M9", 38.28, 384.28], ["M9", 38.28, 388.28], ["M9", 38.28, 392.28], ["M9", 38.28, 396.28],
-  ["M9", 88.28, 30.28], ["M9", 88.28, 34.28], ["M9", 88.28, 38.28], ["M9", 88.28, 42.28], ["M9", 88.28, 46.28],
-  ["M9", 88.28, 80.28], ["M9", 88.28, 84.28], ["M9", 88.28, 88.28], ["M9", 88.28, 92.28], ["M9", 88.28, 96.28],
-  ["M9", 88.28, 130.28], ["M9", 88.28, 134.28], ["M9", 88.28, 138.28], ["M9", 88.28, 142.28], ["M9", 88.28, 146.28],
-  ["M9", 88.28, 180.28], ["M9", 88.28, 184.28], ["M9", 88.28, 188.28], ["M9", 88.28, 192.28], ["M9", 88.28, 196.28],
-  ["M9", 88.28, 230.28], ["M9", 88.28, 234.28], ["M9", 88.28, 238.28], ["M9", 88.28, 242.28], ["M9", 88.28, 246.28],
-  ["M9", 88.28, 280.28], ["M9", 88.28, 284.28], ["M9", 88.28, 288.28], ["M9", 88.28, 292.28], ["M9", 88.28, 296.28],
-  ["M9", 88.28, 330.28], ["M9", 88.28, 334.28], ["M9", 88.28, 338.28], ["M9", 88.28, 342.28], ["M9", 88.28, 346.28],
-  ["M9", 88.28, 380.28], ["M9", 88.28, 384.28], ["M9", 88.28, 388.28], ["M9", 88.28, 392.28], ["M9", 88.28, 396.28],
-  ["M9", 138.28, 30.28], ["M9", 138.28, 34.28], ["M9", 138.28, 38.28], ["M9", 138.28, 42.28], ["M9", 138.28, 46.28],
-  ["M9", 138.28, 80.28], ["M9", 138.28, 84.28], ["M9", 138.28, 88.28], ["M9", 138.28, 92.28], ["M9", 138.28, 96.28],
-  ["M9", 138.28, 130.28], ["M9", 138.28, 134.28], ["M9", 138.28, 138.28], ["M9", 138.28, 142.28], ["M9", 138.28, 146.28],
-  ["M9", 138.28, 180.28], ["M9", 138.28, 184.28], ["M9", 138.28, 188.28], ["M9", 138.28, 192.28], ["M9", 138.28, 196.28],
-  ["M9", 138.28, 230.28], ["M9", 138.28, 234.28], ["M9", 138.28, 238.28], ["M9", 138.28, 242.28], ["M9", 138.28, 246.28],
-  ["M9", 138.28, 280.28], ["M9", 138.28, 284.28], ["M9", 138.28, 288.28], ["M9", 138.28, 292.28], ["M9", 138.28, 296.28],
-  ["M9", 138.28, 330.28], ["M9", 138.28, 334.28], ["M9", 138.28, 338.28], ["M9", 138.28, 342.28], ["M9", 138.28, 346.28],
-  ["M9", 138.28, 380.28], ["M9", 138.28, 384.28], ["M9", 138.28, 388.28], ["M9", 138.28, 392.28], ["M9", 138.28, 396.28],
-  ["M9", 188.28, 30.28], ["M9", 188.28, 34.28], ["M9", 188.28, 38.28], ["M9", 188.28, 42.28], ["M9", 188.28, 46.28],
-  ["M9", 188.28, 80.28], ["M9", 188.28, 84.28], ["M9", 188.28, 88.28], ["M9", 188.28, 92.28], ["M9", 188.28, 96.28],
-  ["M9", 188.28, 130.28], ["M9", 188.28, 134.28], ["M9", 188.28, 138.28], ["M9", 188.28, 142.28], ["M9", 188.28, 146.28],
-  ["M9", 188.28, 180.28], ["M9", 188.28, 184.28], ["M9", 188.28, 188.28], ["M9", 188.28, 192.28], ["M9", 188.28, 196.28],
-  ["M9", 188.28, 230.28], ["M9", 188.28, 234.28], ["M9", 188.28, 238.28], ["M9", 188.28, 242.28], ["M9", 188.28, 246.28],
-  ["M9", 188.28, 280.28], ["M9", 188.28, 284.28], ["M9", 188.28, 288.28], ["M9", 188.28, 292.28], ["M9", 188.28, 296.28],
-  ["M9", 188.28, 330.28], ["M9", 188.28, 334.28], ["M9", 188.28, 338.28], ["M9", 188.28, 342.28], ["M9", 188.28, 346.28],
-  ["M9", 188.28, 380.28], ["M9", 188.28, 384.28], ["M9", 188.28, 388.28], ["M9", 188.28, 392.28], ["M9", 188.28, 396.28],
-  ["M9", 238.28, 30.28], ["M9", 238.28, 34.28], ["M9", 238.28, 38.28], ["M9", 238.28, 42.28], ["M9", 238.28, 46.28],
-  ["M9", 238.28, 80.28], ["M9", 238.28, 84.28], ["M9", 238.28, 88.28], ["M9", 238.28, 92.28], ["M9", 238.28, 96.28],
-  ["M9", 238.28, 130.28], ["M9", 238.28, 134.28], ["M9", 238.28, 138.28], ["M9", 238.28, 142.28], ["M9", 238.28, 146.28],
-  ["M9", 238.28, 180.28], ["M9", 238.28, 184.28], ["M9", 238.28, 188.28], ["M9", 238.28, 192.28], ["M9", 238.28, 196.28],
-  ["M9", 238.28, 230.28], ["M9", 238.28, 234.28], ["M9", 238.28, 238.28], ["M9", 238.28, 242.28], ["M9", 238.28, 246.28],
-  ["M9", 238.28, 280.28], ["M9", 238.28, 284.28], ["M9", 238.28, 288.28], ["M9", 238.28, 292.28], ["M9", 238.28, 296.28],
-  ["M9", 238.28, 330.28], ["M9", 238.28, 334.28], ["M9", 238.28, 338.28], ["M9", 238.28, 342.28], ["M9", 238.28, 346.28],
-  ["M9", 238.28, 380.28], ["M9", 238.28, 384.28], ["M9", 238.28, 388.28], ["M9", 238.28, 392.28], ["M9", 238.28, 396.28],
-  ["M9", 288.28, 30.28], ["M9", 288.28, 34.28], ["M9", 288.28, 38.28], ["M9", 288.28, 42.28], ["M9", 288.28, 46.28],
-  ["M9", 288.28, 80.28], ["M9", 288.28, 84.28], ["M9", 288.28, 88.28], ["M9", 288.28, 92.28], ["M9", 288.28, 96.28],
-  ["M9", 288.28, 130.28], ["M9", 288.28, 134.28], ["M9", 288.28, 138.28], ["M9", 288.28, 142.28], ["M9", 288.28, 146.28],
-  ["M9", 288.28, 180.28], ["M9", 288.28, 184.28], ["M9", 288.28, 188.28], ["M9", 288.28, 192.28], ["M9", 288.28, 196.28],
-  ["M9", 288.28, 230.28], ["M9", 288.28, 234.28], ["M9", 288.28, 238.28], ["M9", 288.28, 242.28], ["M9", 288.28, 246.28],
-  ["M9", 288.28, 280.28], ["M9", 288.28, 284.28], ["M9", 288.28, 288.28], ["M9", 288.28, 292.28], ["M9", 288.28, 296.28],
-  ["M9", 288.28, 330.28], ["M9", 288.28, 334.28], ["M9", 288.28, 338.28], ["M9", 288.28, 342.28], ["M9", 288.28, 346.28],
-  ["M9", 288.28, 380.28], ["M9", 288.28, 384.28], ["M9", 288.28, 388.28], ["M9", 288.28, 392.28], ["M9", 288.28, 396.28],
-  ["M9", 338.28, 30.28], ["M9", 338.28, 34.28], ["M9", 338.28, 38.28], ["M9", 338.28, 42.28], ["M9", 338.28, 46.28],
-  ["M9", 338.28, 80.28], ["M9", 338.28, 84.28], ["M9", 338.28, 88.28], ["M9", 338.28, 92.28], ["M9", 338.28, 96.28],
-  ["M9", 338.28, 130.28], ["M9", 338.28, 134.28], ["M9", 338.28, 138.28], ["M9", 338.28, 142.28], ["M9", 338.28, 146.28],
-  ["M9", 338.28, 180.28], ["M9", 338.28, 184.28], ["M9", 338.28, 188.28], ["M9", 338.28, 192.28], ["M9", 338.28, 196.28],
-  ["M9", 338.28, 230.28], ["M9", 338.28, 234.28], ["M9", 338.28, 238.28], ["M9", 338.28, 242.28], ["M9", 338.28, 246.28],
-  ["M9", 338.28, 280.28], ["M9", 338.28, 284.28], ["M9", 338.28, 288.28], ["M9", 338.28, 292.28], ["M9", 338.28, 296.28],
-  ["M9", 338.28, 330.28], ["M9", 338.28, 334.28], ["M9", 338.28, 338.28], ["M9", 338.28, 342.28], ["M9", 338.28, 346.28],
-  ["M9", 338.28, 380.28], ["M9", 338.28, 384.28], ["M9", 338.28, 388.28], ["M9", 338.28, 392.28], ["M9", 338.28, 396.28],
-  ["M9", 388.28, 30.28], ["M9", 388.28, 34.28], ["M9", 388.28, 38.28], ["M9", 388.28, 42.28], ["M9", 388.28, 46.28],
-  ["M9", 388.28, 80.28], ["M9", 388.28, 84.28], ["M9", 388.28, 88.28], ["M9", 388.28, 92.28], ["M9", 388.28, 96.28],
-  ["M9", 388.28, 130.28], ["M9", 388.28, 134.28], ["M9", 388.28, 138.28], ["M9", 388.28, 142.28], ["M9", 388.28, 146.28],
-  ["M9", 388.28, 180.28], ["M9", 388.28, 184.28], ["M9", 388.28, 188.28], ["M9", 388.28, 192.28], ["M9", 388.28, 196.28],
-  ["M9", 388.28, 230.28], ["M9", 388.28, 234.28], ["M9", 388.28, 238.28], ["M9", 388.28, 242.28], ["M9", 388.28, 246.28],
-  ["M9", 388.28, 280.28], ["M9", 388.28, 284.28], ["M9", 388.28, 288.28], ["M9", 388.28, 292.28], ["M9", 388.28, 296.28],
-  ["M9", 388.28, 330.28], ["M9", 388.28, 334.28], ["M9", 388.28, 338.28], ["M9", 388.28, 342.28], ["M9", 388.28, 346.28],
-  ["M9", 388.28, 380.28], ["M9", 388.28, 384.28], ["M9", 388.28, 388.28], ["M9", 388.28, 392.28], ["M9", 388.28, 396.28],
-  ["M9", 438.28, 30.28], ["M9", 438.28, 34.28], ["M9", 438.28, 38.28], ["M9", 438.28, 42.28], ["M9", 438.28, 46.28],
-  ["M9", 438.28, 80.28], ["M9", 438.28, 84.28], ["M9", 438.28, 88.28], ["M9", 438.28, 92.28], ["M9", 438.28, 96.28],
-  ["M9", 438.28, 130.28], ["M9", 438.28, 134.28], ["M9", 438.28, 138.28], ["M9", 438.28, 142.28], ["M9", 438.28, 146.28],
-  ["M9", 438.28, 180.28], ["M9", 438.28, 184.28], ["M9", 438.28, 188.28], ["M9", 438.28, 192.28], ["M9", 438.28, 196.28],
-  ["M9", 438.28, 230.28], ["M9", 438.28, 234.28], ["M9", 438.28, 238.28], ["M9", 438.28, 242.28], ["M9", 438.28, 246.28],
-  ["M9", 438.28, 280.28], ["M9", 438.28, 284.28], ["M9", 438.28, 288.28], ["M9", 438.28, 292.28], ["M9", 438.28, 296.28],
-  ["M9", 438.28, 330.28], ["M9", 438.28, 334.28], ["M9", 438.28, 338.28], ["M9", 438.28, 342.28], ["M9", 438.28, 346.28],
-  ["M9", 438.28, 380.28], ["M9", 438.28, 384.28], ["M9", 438.28, 388.28], ["M9", 438.28, 392.28], ["M9", 438.28, 396.28],
+  ["M9", 31.08, 30.28], ["M9", 31.08, 34.28], ["M9", 31.08, 38.28], ["M9", 31.08, 42.28], ["M9", 31.08, 46.28],
+  ["M9", 31.08, 80.28], ["M9", 31.08, 84.28], ["M9", 31.08, 88.28], ["M9", 31.08, 92.28], ["M9", 31.08, 96.28],
+  ["M9", 31.08, 130.28], ["M9", 31.08, 134.28], ["M9", 31.08, 138.28], ["M9", 31.08, 142.28], ["M9", 31.08, 146.28],
+  ["M9", 31.08, 180.28], ["M9", 31.08, 184.28], ["M9", 31.08, 188.28], ["M9", 31.08, 192.28], ["M9", 31.08, 196.28],
+  ["M9", 31.08, 230.28], ["M9", 31.08, 234.28], ["M9", 31.08, 238.28], ["M9", 31.08, 242.28], ["M9", 31.08, 246.28],
+  ["M9", 31.08, 280.28], ["M9", 31.08, 284.28], ["M9", 31.08, 288.28], ["M9", 31.08, 292.28], ["M9", 31.08, 296.28],
+  ["M9", 31.08, 330.28], ["M9", 31.08, 334.28], ["M9", 31.08, 338.28], ["M9", 31.08, 342.28], ["M9", 31.08, 346.28],
+  ["M9", 31.08, 380.28], ["M9", 31.08, 384.28], ["M9", 31.08, 388.28], ["M9", 31.08, 392.28], ["M9", 31.08, 396.28],
+  ["M9", 81.08, 30.28], ["M9", 81.08, 34.28], ["M9", 81.08, 38.28], ["M9", 81.08, 42.28], ["M9", 81.08, 46.28],
+  ["M9", 81.08, 80.28], ["M9", 81.08, 84.28], ["M9", 81.08, 88.28], ["M9", 81.08, 92.28], ["M9", 81.08, 96.28],
+  ["M9", 81.08, 130.28], ["M9", 81.08, 134.28], ["M9", 81.08, 138.28], ["M9", 81.08, 142.28], ["M9", 81.08, 146.28],
+  ["M9", 81.08, 180.28], ["M9", 81.08, 184.28], ["M9", 81.08, 188.28], ["M9", 81.08, 192.28], ["M9", 81.08, 196.28],
+  ["M9", 81.08, 230.28], ["M9", 81.08, 234.28], ["M9", 81.08, 238.28], ["M9", 81.08, 242.28], ["M9", 81.08, 246.28],
+  ["M9", 81.08, 280.28], ["M9", 81.08, 284.28], ["M9", 81.08, 288.28], ["M9", 81.08, 292.28], ["M9", 81.08, 296.28],
+  ["M9", 81.08, 330.28], ["M9", 81.08, 334.28], ["M9", 81.08, 338.28], ["M9", 81.08, 342.28], ["M9", 81.08, 346.28],
+  ["M9", 81.08, 380.28], ["M9", 81.08, 384.28], ["M9", 81.08, 388.28], ["M9", 81.08, 392.28], ["M9", 81.08, 396.28],
+  ["M9", 131.08, 30.28], ["M9", 131.08, 34.28], ["M9", 131.08, 38.28], ["M9", 131.08, 42.28], ["M9", 131.08, 46.28],
+  ["M9", 131.08, 80.28], ["M9", 131.08, 84.28], ["M9", 131.08, 88.28], ["M9", 131.08, 92.28], ["M9", 131.08, 96.28],
+  ["M9", 131.08, 130.28], ["M9", 131.08, 134.28], ["M9", 131.08, 138.28], ["M9", 131.08, 142.28], ["M9", 131.08, 146.28],
+  ["M9", 131.08, 180.28], ["M9", 131.08, 184.28], ["M9", 131.08, 188.28], ["M9", 131.08, 192.28], ["M9", 131.08, 196.28],
+  ["M9", 131.08, 230.28], ["M9", 131.08, 234.28], ["M9", 131.08, 238.28], ["M9", 131.08, 242.28], ["M9", 131.08, 246.28],
+  ["M9", 131.08, 280.28], ["M9", 131.08, 284.28], ["M9", 131.08, 288.28], ["M9", 131.08, 292.28], ["M9", 131.08, 296.28],
+  ["M9", 131.08, 330.28], ["M9", 131.08, 334.28], ["M9", 131.08, 338.28], ["M9", 131.08, 342.28], ["M9", 131.08, 346.28],
+  ["M9", 131.08, 380.28], ["M9", 131.08, 384.28], ["M9", 131.08, 388.28], ["M9", 131.08, 392.28], ["M9", 131.08, 396.28],
+  ["M9", 181.08, 30.28], ["M9", 181.08, 34.28], ["M9", 181.08, 38.28], ["M9", 181.08, 42.28], ["M9", 181.08, 46.28],
+  ["M9", 181.08, 80.28], ["M9", 181.08, 84.28], ["M9", 181.08, 88.28], ["M9", 181.08, 92.28], ["M9", 181.08, 96.28],
+  ["M9", 181.08, 130.28], ["M9", 181.08, 134.28], ["M9", 181.08, 138.28], ["M9", 181.08, 142.28], ["M9", 181.08, 146.28],
+  ["M9", 181.08, 180.28], ["M9", 181.08, 184.28], ["M9", 181.08, 188.28], ["M9", 181.08, 192.28], ["M9", 181.08, 196.28],
+  ["M9", 181.08, 230.28], ["M9", 181.08, 234.28], ["M9", 181.08, 238.28], ["M9", 181.08, 242.28], ["M9", 181.08, 246.28],
+  ["M9", 181.08, 280.28], ["M9", 181.08, 284.28], ["M9", 181.08, 288.28], ["M9", 181.08, 292.28], ["M9", 181.08, 296.28],
+  ["M9", 181.08, 330.28], ["M9", 181.08, 334.28], ["M9", 181.08, 338.28], ["M9", 181.08, 342.28], ["M9", 181.08, 346.28],
+  ["M9", 181.08, 380.28], ["M9", 181.08, 384.28], ["M9", 181.08, 388.28], ["M9", 181.08, 392.28], ["M9", 181.08, 396.28],
+  ["M9", 231.08, 30.28], ["M9", 231.08, 34.28], ["M9", 231.08, 38.28], ["M9", 231.08, 42.28], ["M9", 231.08, 46.28],
+  ["M9", 231.08, 80.28], ["M9", 231.08, 84.28], ["M9", 231.08, 88.28], ["M9", 231.08, 92.28], ["M9", 231.08, 96.28],
+  ["M9", 231.08, 130.28], ["M9", 231.08, 134.28], ["M9", 231.08, 138.28], ["M9", 231.08, 142.28], ["M9", 231.08, 146.28],
+  ["M9", 231.08, 180.28], ["M9", 231.08, 184.28], ["M9", 231.08, 188.28], ["M9", 231.08, 192.28], ["M9", 231.08, 196.28],
+  ["M9", 231.08, 230.28], ["M9", 231.08, 234.28], ["M9", 231.08, 238.28], ["M9", 231.08, 242.28], ["M9", 231.08, 246.28],
+  ["M9", 231.08, 280.28], ["M9", 231.08, 284.28], ["M9", 231.08, 288.28], ["M9", 231.08, 292.28], ["M9", 231.08, 296.28],
+  ["M9", 231.08, 330.28], ["M9", 231.08, 334.28], ["M9", 231.08, 338.28], ["M9", 231.08, 342.28], ["M9", 231.08, 346.28],
+  ["M9", 231.08, 380.28], ["M9", 231.08, 384.28], ["M9", 231.08, 388.28], ["M9", 231.08, 392.28], ["M9", 231.08, 396.28],
+  ["M9", 281.08, 30.28], ["M9", 281.08, 34.28], ["M9", 281.08, 38.28], ["M9", 281.08, 42.28], ["M9", 281.08, 46.28],
+  ["M9", 281.08, 80.28], ["M9", 281.08, 84.28], ["M9", 281.08, 88.28], ["M9", 281.08, 92.28], ["M9", 281.08, 96.28],
+  ["M9", 281.08, 130.28], ["M9", 281.08, 134.28], ["M9", 281.08, 138.28], ["M9", 281.08, 142.28], ["M9", 281.08, 146.28],
+  ["M9", 281.08, 180.28], ["M9", 281.08, 184.28], ["M9", 281.08, 188.28], ["M9", 281.08, 192.28], ["M9", 281.08, 196.28],
+  ["M9", 281.08, 230.28], ["M9", 281.08, 234.28], ["M9", 281.08, 238.28], ["M9", 281.08, 242.28], ["M9", 281.08, 246.28],
+  ["M9", 281.08, 280.28], ["M9", 281.08, 284.28], ["M9", 281.08, 288.28], ["M9", 281.08, 292.28], ["M9", 281.08, 296.28],
+  ["M9", 281.08, 330.28], ["M9", 281.08, 334.28], ["M9", 281.08, 338.28], ["M9", 281.08, 342.28], ["M9", 281.08, 346.28],
+  ["M9", 281.08, 380.28], ["M9", 281.08, 384.28], ["M9", 281.08, 388.28], ["M9", 281.08, 392.28], ["M9", 281.08, 396.28],
+  ["M9", 331.08, 30.28], ["M9", 331.08, 34.28], ["M9", 331.08, 38.28], ["M9", 331.08, 42.28], ["M9", 331.08, 46.28],
+  ["M9", 331.08, 80.28], ["M9", 331.08, 84.28], ["M9", 331.08, 88.28], ["M9", 331.08, 92.28], ["M9", 331.08, 96.28],
+  ["M9", 331.08, 130.28], ["M9", 331.08, 134.28], ["M9", 331.08, 138.28], ["M9", 331.08, 142.28], ["M9", 331.08, 146.28],
+  ["M9", 331.08, 180.28], ["M9", 331.08, 184.28], ["M9", 331.08, 188.28], ["M9", 331.08, 192.28], ["M9", 331.08, 196.28],
+  ["M9", 331.08, 230.28], ["M9", 331.08, 234.28], ["M9", 331.08, 238.28], ["M9", 331.08, 242.28], ["M9", 331.08, 246.28],
+  ["M9", 331.08, 280.28], ["M9", 331.08, 284.28], ["M9", 331.08, 288.28], ["M9", 331.08, 292.28], ["M9", 331.08, 296.28],
+  ["M9", 331.08, 330.28], ["M9", 331.08, 334.28], ["M9", 331.08, 338.28], ["M9", 331.08, 342.28], ["M9", 331.08, 346.28],
+  ["M9", 331.08, 380.28], ["M9", 331.08, 384.28], ["M9", 331.08, 388.28], ["M9", 331.08, 392.28], ["M9", 331.08, 396.28],
+  ["M9", 381.08, 30.28], ["M9", 381.08, 34.28], ["M9", 381.08, 38.28], ["M9", 381.08, 42.28], ["M9", 381.08, 46.28],
+  ["M9", 381.08, 80.28], ["M9", 381.08, 84.28], ["M9", 381.08, 88.28], ["M9", 381.08, 92.28], ["M9", 381.08, 96.28],
+  ["M9", 381.08, 130.28], ["M9", 381.08, 134.28], ["M9", 381.08, 138.28], ["M9", 381.08, 142.28], ["M9", 381.08, 146.28],
+  ["M9", 381.08, 180.28], ["M9", 381.08, 184.28], ["M9", 381.08, 188.28], ["M9", 381.08, 192.28], ["M9", 381.08, 196.28],
+  ["M9", 381.08, 230.28], ["M9", 381.08, 234.28], ["M9", 381.08, 238.28], ["M9", 381.08, 242.28], ["M9", 381.08, 246.28],
+  ["M9", 381.08, 280.28], ["M9", 381.08, 284.28], ["M9", 381.08, 288.28], ["M9", 381.08, 292.28], ["M9", 381.08, 296.28],
+  ["M9", 381.08, 330.28], ["M9", 381.08, 334.28], ["M9", 381.08, 338.28], ["M9", 381.08, 342.28], ["M9", 381.08, 346.28],
+  ["M9", 381.08, 380.28], ["M9", 381.08, 384.28], ["M9", 381.08, 388.28], ["M9", 381.08, 392.28], ["M9", 381.08, 396.28],
+  ["M9", 431.08, 30.28], ["M9", 431.08, 34.28], ["M9", 431.08, 38.28], ["M9", 431.08, 42.28], ["M9", 431.08, 46.28],
+  ["M9", 431.08, 80.28], ["M9", 431.08, 84.28], ["M9", 431.08, 88.28], ["M9", 431.08, 92.28], ["M9", 431.08, 96.28],
+  ["M9", 431.08, 130.28], ["M9", 431.08, 134.28], ["M9", 431.08, 138.28], ["M9", 431.08, 142.28], ["M9", 431.08, 146.28],
+  ["M9", 431.08, 180.28], ["M9", 431.08, 184.28], ["M9", 431.08, 188.28], ["M9", 431.08, 192.28], ["M9", 431.08, 196.28],
+  ["M9", 431.08, 230.28], ["M9", 431.08, 234.28], ["M9", 431.08, 238.28], ["M9", 431.08, 242.28], ["M9", 431.08, 246.28],
+  ["M9", 431.08, 280.28], ["M9", 431.08, 284.28], ["M9", 431.08, 288.28], ["M9", 431.08, 292.28], ["M9", 431.08, 296.28],
+  ["M9", 431.08, 330.28], ["M9", 431.08, 334.28], ["M9", 431.08, 338.28], ["M9", 431.08, 342.28], ["M9", 431.08, 346.28],
+  ["M9", 431.08, 380.28], ["M9", 431.08, 384.28], ["M9", 431.08, 388.28], ["M9", 431.08, 392.28], ["M9", 431.08, 396.28],
 ]
 sources.VSS = [
-  ["M9", 13.28, 5.28], ["M9", 13.28, 9.28], ["M9", 13.28, 13.28], ["M9", 13.28, 17.28], ["M9", 13.28, 21.28],
-  ["M9", 13.28, 55.28], ["M9", 13.28, 59.28], ["M9", 13.28, 63.28], ["M9", 13.28, 67.28], ["M9", 13.28, 71.28],
-  ["M9", 13.28, 105.28], ["M9", 13.28, 109.28], ["M9", 13.28, 113.28], ["M9", 13.28, 117.28], ["M9", 13.28, 121.28],
-  ["M9", 13.28, 155.28], ["M9", 13.28, 159.28], ["M9", 13.28, 163.28], ["M9", 13.28, 167.28], ["M9", 13.28, 171.28],
-  ["M9", 13.28, 205.28], ["M9", 13.28, 209.28], ["M9", 13.28, 213.28], ["M9", 13.28, 217.28], ["M9", 13.28, 221.28],
-  ["M9", 13.28, 255.28], ["M9", 13.28, 259.28], ["M9", 13.28, 263.28], ["M9", 13.28, 267.28], ["M9", 13.28, 271.28],
-  ["M9", 13.28, 305.28], ["M9", 13.28, 309.28], ["M9", 13.28, 313.28], ["M9", 13.28, 317.28], ["M9", 13.28, 321.28],
-  ["M9", 13.28, 355.28], ["M9", 13.28, 359.28], ["M9", 13.28, 363.28], ["M9", 13.28, 367.28], ["M9", 13.28, 371.28],
-  ["M9", 13.28, 405.28], ["M9", 13.28, 409.28], ["M9", 13.28, 413.28], ["M9", 13.28, 415.71], ["M9", 13.28, 415.71],
-  ["M9", 63.28, 5.28], ["M9", 63.28, 9.28], ["M9", 63.28, 13.28], ["M9", 63.28, 17.28], ["M9", 63.28, 21.28],
-  ["M9", 63.28, 55.28], ["M9", 63.28, 59.28], ["M9", 63.28, 63.28], ["M9", 63.28, 67.28], ["M9", 63.28, 71.28],
-  ["M9", 63.28, 105.28], ["M9", 63.28, 109.28], ["M9", 63.28, 113.28], ["M9", 63.28, 117.28], ["M9", 63.28, 121.28],
-  ["M9", 63.28, 155.28], ["M9", 63.28, 159.28], ["M9", 63.28, 163.28], ["M9", 63.28, 167.28], ["M9", 63.28, 171.28],
-  ["M9", 63.28, 205.28], ["M9", 63.28, 209.28], ["M9", 63.28, 213.28], ["M9", 63.28, 217.28], ["M9", 63.28, 221.28],
-  ["M9", 63.28, 255.28], ["M9", 63.28, 259.28], ["M9", 63.28, 263.28], ["M9", 63.28, 267.28], ["M9", 63.28, 271.28],
-  ["M9", 63.28, 305.28], ["M9", 63.28, 309.28], ["M9", 63.28, 313.28], ["M9", 63.28, 317.28], ["M9", 63.28, 321.28],
-  ["M9", 63.28, 355.28], ["M9", 63.28, 359.28], ["M9", 63.28, 363.28], ["M9", 63.28, 367.28], ["M9", 63.28, 371.28],
-  ["M9", 63.28, 405.28], ["M9", 63.28, 409.28], ["M9", 63.28, 413.28], ["M9", 63.28, 415.71], ["M9", 63.28, 415.71],
-  ["M9", 113.28, 5.28], ["M9", 113.28, 9.28], ["M9", 113.28, 13.28], ["M9", 113.28, 17.28], ["M9", 113.28, 21.28],
-  ["M9", 113.28, 55.28], ["M9", 113.28, 59.28], ["M9", 113.28, 63.28], ["M9", 113.28, 67.28], ["M9", 113.28, 71.28],
-  ["M9", 113.28, 105.28], ["M9", 113.28, 109.28], ["M9", 113.28, 113.28], ["M9", 113.28, 117.28], ["M9", 113.28, 121.28],
-  ["M9", 113.28, 155.28], ["M9", 113.28, 159.28], ["M9", 113.28, 163.28], ["M9", 113.28, 167.28], ["M9", 113.28, 171.28],
-  ["M9", 113.28, 205.28], ["M9", 113.28, 209.28], ["M9", 113.28, 213.28], ["M9", 113.28, 217.28], ["M9", 113.28, 221.28],
-  ["M9", 113.28, 255.28], ["M9", 113.28, 259.28], ["M9", 113.28, 263.28], ["M9", 113.28, 267.28], ["M9", 113.28, 271.28],
-  ["M9", 113.28, 305.28], ["M9", 113.28, 309.28], ["M9", 113.28, 313.28], ["M9", 113.28, 317.28], ["M9", 113.28, 321.28],
-  ["M9", 113.28, 355.28], ["M9", 113.28, 359.28], ["M9", 113.28, 363.28], ["M9", 113.28, 367.28], ["M9", 113.28, 371.28],
-  ["M9", 113.28, 405.28], ["M9", 113.28, 409.28], ["M9", 113.28, 413.28], ["M9", 113.28, 415.71], ["M9", 113.28, 415.71],
-  ["M9", 163.28, 5.28], ["M9", 163.28, 9.28], ["M9", 163.28, 13.28], ["M9", 163.28, 17.28], ["M9", 163.28, 21.28],
-  ["M9", 163.28, 55.28], ["M9", 163.28, 59.28], ["M9", 163.28, 63.28], ["M9", 163.28, 67.28], ["M9", 163.28, 71.28],
-  ["M9", 163.28, 105.28], ["M9", 163.28, 109.28], ["M9", 163.28, 113.28], ["M9", 163.28, 117.28], ["M9", 163.28, 121.28],
-  ["M9", 163.28, 155.28], ["M9", 163.28, 159.28], ["M9", 163.28, 163.28], ["M9", 163.28, 167.28], ["M9", 163.28, 171.28],
-  ["M9", 163.28, 205.28], ["M9", 163.28, 209.28], ["M9", 163.28, 213.28], ["M9", 163.28, 217.28], ["M9", 163.28, 221.28],
-  ["M9", 163.28, 255.28], ["M9", 163.28, 259.28], ["M9", 163.28, 263.28], ["M9", 163.28, 267.28], ["M9", 163.28, 271.28],
-  ["M9", 163.28, 305.28], ["M9", 163.28, 309.28], ["M9", 163.28, 313.28], ["M9", 163.28, 317.28], ["M9", 163.28, 321.28],
-  ["M9", 163.28, 355.28], ["M9", 163.28, 359.28], ["M9", 163.28, 363.28], ["M9", 163.28, 367.28], ["M9", 163.28, 371.28],
-  ["M9", 163.28, 405.28], ["M9", 163.28, 409.28], ["M9", 163.28, 413.28], ["M9", 163.28, 415.71], ["M9", 163.28, 415.71],
-  ["M9", 213.28, 5.28], ["M9", 213.28, 9.28], ["M9", 213.28, 13.28], ["M9", 213.28, 17.28], ["M9", 213.28, 21.28],
-  ["M9", 213.28, 55.28], ["M9", 213.28, 59.28], ["M9", 213.28, 63.28], ["M9", 213.28, 67.28], ["M9", 213.28, 71.28],
-  ["M9", 213.28, 105.28], ["M9", 213.28, 109.28], ["M9", 213.28, 113.28], ["M9", 213.28, 117.28], ["M9", 213.28, 121.28],
-  ["M9", 213.28, 155.28], ["M9", 213.28, 159.28], ["M9", 213.28, 163.28], ["M9", 213.28, 167.28], ["M9", 213.28, 171.28],
-  ["M9", 213.28, 205.28], ["M9", 213.28, 209.28], ["M9", 213.28, 213.28], ["M9", 213.28, 217.28], ["M9", 213.28, 221.28],
-  ["M9", 213.28, 255.28], ["M9", 213.28, 259.28], ["M9", 213.28, 263.28], ["M9", 213.28, 267.28], ["M9", 213.28, 271.28],
-  ["M9", 213.28, 305.28], ["M9", 213.28, 309.28], ["M9", 213.28, 313.28], ["M9", 213.28, 317.28], ["M9", 213.28, 321.28],
-  ["M9", 213.28, 355.28], ["M9", 213.28, 359.28], ["M9", 213.28, 363.28], ["M9", 213.28, 367.28], ["M9", 213.28, 371.28],
-  ["M9", 213.28, 405.28], ["M9", 213.28, 409.28], ["M9", 213.28, 413.28], ["M9", 213.28, 415.71], ["M9", 213.28, 415.71],
-  ["M9", 263.28, 5.28], ["M9", 263.28, 9.28], ["M9", 263.28, 13.28], ["M9", 263.28, 17.28], ["M9", 263.28, 21.28],
-  ["M9", 263.28, 55.28], ["M9", 263.28, 59.28], ["M9", 263.28, 63.28], ["M9", 263.28, 67.28], ["M9", 263.28, 71.28],
-  ["M9", 263.28, 105.28], ["M9", 263.28, 109.28], ["M9", 263.28, 113.28], ["M9", 263.28, 117.28], ["M9", 263.28, 121.28],
-  ["M9", 263.28, 155.28], ["M9", 263.28, 159.28], ["M9", 263.28, 163.28], ["M9", 263.28, 167.28], ["M9", 263.28, 171.28],
-  ["M9", 263.28, 205.28], ["M9", 263.28, 209.28], ["M9", 263.28, 213.28], ["M9", 263.28, 217.28], ["M9", 263.28, 221.28],
-  ["M9", 263.28, 255.28], ["M9", 263.28, 259.28], ["M9", 263.28, 263.28], ["M9", 263.28, 267.28], ["M9", 263.28, 271.28],
-  ["M9", 263.28, 305.28], ["M9", 263.28, 309.28], ["M9", 263.28, 313.28], ["M9", 263.28, 317.28], ["M9", 263.28, 321.28],
-  ["M9", 263.28, 355.28], ["M9", 263.28, 359.28], ["M9", 263.28, 363.28], ["M9", 263.28, 367.28], ["M9", 263.28, 371.28],
-  ["M9", 263.28, 405.28], ["M9", 263.28, 409.28], ["M9", 263.28, 413.28], ["M9", 263.28, 415.71], ["M9", 263.28, 415.71],
-  ["M9", 313.28, 5.28], ["M9", 313.28, 9.28], ["M9", 313.28, 13.28], ["M9", 313.28, 17.28], ["M9", 313.28, 21.28],
-  ["M9", 313.28, 55.28], ["M9", 313.28, 59.28], ["M9", 313.28, 63.28], ["M9", 313.28, 67.28], ["M9", 313.28, 71.28],
-  ["M9", 313.28, 105.28], ["M9", 313.28, 109.28], ["M9", 313.28, 113.28], ["M9", 313.28, 117.28], ["M9", 313.28, 121.28],
-  ["M9", 313.28, 155.28], ["M9", 313.28, 159.28], ["M9", 313.28, 163.28], ["M9", 313.28, 167.28], ["M9", 313.28, 171.28],
-  ["M9", 313.28, 205.28], ["M9", 313.28, 209.28], ["M9", 313.28, 213.28], ["M9", 313.28, 217.28], ["M9", 313.28, 221.28],
-  ["M9", 313.28, 255.28], ["M9", 313.28, 259.28], ["M9", 313.28, 263.28], ["M9", 313.28, 267.28], ["M9", 313.28, 271.28],
-  ["M9", 313.28, 305.28], ["M9", 313.28, 309.28], ["M9", 313.28, 313.28], ["M9", 313.28, 317.28], ["M9", 313.28, 321.28],
-  ["M9", 313.28, 355.28], ["M9", 313.28, 359.28], ["M9", 313.28, 363.28], ["M9", 313.28, 367.28], ["M9", 313.28, 371.28],
-  ["M9", 313.28, 405.28], ["M9", 313.28, 409.28], ["M9", 313.28, 413.28], ["M9", 313.28, 415.71], ["M9", 313.28, 415.71],
-  ["M9", 363.28, 5.28], ["M9", 363.28, 9.28], ["M9", 363.28, 13.28], ["M9", 363.28, 17.28], ["M9", 363.28, 21.28],
-  ["M9", 363.28, 55.28], ["M9", 363.28, 59.28], ["M9", 363.28, 63.28], ["M9", 363.28, 67.28], ["M9", 363.28, 71.28],
-  ["M9", 363.28, 105.28], ["M9", 363.28, 109.28], ["M9", 363.28, 113.28], ["M9", 363.28, 117.28], ["M9", 363.28, 121.28],
-  ["M9", 363.28, 155.28], ["M9", 363.28, 159.28], ["M9", 363.28, 163.28], ["M9", 363.28, 167.28], ["M9", 363.28, 171.28],
-  ["M9", 363.28, 205.28], ["M9", 363.28, 209.28], ["M9", 363.28, 213.28], ["M9", 363.28, 217.28], ["M9", 363.28, 221.28],
-  ["M9", 363.28, 255.28], ["M9", 363.28, 259.28], ["M9", 363.28, 263.28], ["M9", 363.28, 267.28], ["M9", 363.28, 271.28],
-  ["M9", 363.28, 305.28], ["M9", 363.28, 309.28], ["M9", 363.28, 313.28], ["M9", 363.28, 317.28], ["M9", 363.28, 321.28],
-  ["M9", 363.28, 355.28], ["M9", 363.28, 359.28], ["M9", 363.28, 363.28], ["M9", 363.28, 367.28], ["M9", 363.28, 371.28],
-  ["M9", 363.28, 405.28], ["M9", 363.28, 409.28], ["M9", 363.28, 413.28], ["M9", 363.28, 415.71], ["M9", 363.28, 415.71],
-  ["M9", 413.28, 5.28], ["M9", 413.28, 9.28], ["M9", 413.28, 13.28], ["M9", 413.28, 17.28], ["M9", 413.28, 21.28],
-  ["M9", 413.28, 55.28], ["M9", 413.28, 59.28], ["M9", 413.28, 63.28], ["M9", 413.28, 67.28], ["M9", 413.28, 71.28],
-  ["M9", 413.28, 105.28], ["M9", 413.28, 109.28], ["M9", 413.28, 113.28], ["M9", 413.28, 117.28], ["M9", 413.28, 121.28],
-  ["M9", 413.28, 155.28], ["M9", 413.28, 159.28], ["M9", 413.28, 163.28], ["M9", 413.28, 167.28], ["M9", 413.28, 171.28],
-  ["M9", 413.28, 205.28], ["M9", 413.28, 209.28], ["M9", 413.28, 213.28], ["M9", 413.28, 217.28], ["M9", 413.28, 221.28],
-  ["M9", 413.28, 255.28], ["M9", 413.28, 259.28], ["M9", 413.28, 263.28], ["M9", 413.28, 267.28], ["M9", 413.28, 271.28],
-  ["M9", 413.28, 305.28], ["M9", 413.28, 309.28], ["M9", 413.28, 313.28], ["M9", 413.28, 317.28], ["M9", 413.28, 321.28],
-  ["M9", 413.28, 355.28], ["M9", 413.28, 359.28], ["M9", 413.28, 363.28], ["M9", 413.28, 367.28], ["M9", 413.28, 371.28],
-  ["M9", 413.28, 405.28], ["M9", 413.28, 409.28], ["M9", 413.28, 413.28], ["M9", 413.28, 415.71], ["M9", 413.28, 415.71],
+  ["M9", 56.08, 5.28], ["M9", 56.08, 9.28], ["M9", 56.08, 13.28], ["M9", 56.08, 17.28], ["M9", 56.08, 21.28],
+  ["M9", 56.08, 55.28], ["M9", 56.08, 59.28], ["M9", 56.08, 63.28], ["M9", 56.08, 67.28], ["M9", 56.08, 71.28],
+  ["M9", 56.08, 105.28], ["M9", 56.08, 109.28], ["M9", 56.08, 113.28], ["M9", 56.08, 117.28], ["M9", 56.08, 121.28],
+  ["M9", 56.08, 155.28], ["M9", 56.08, 159.28], ["M9", 56.08, 163.28], ["M9", 56.08, 167.28], ["M9", 56.08, 171.28],
+  ["M9", 56.08, 205.28], ["M9", 56.08, 209.28], ["M9", 56.08, 213.28], ["M9", 56.08, 217.28], ["M9", 56.08, 221.28],
+  ["M9", 56.08, 255.28], ["M9", 56.08, 259.28], ["M9", 56.08, 263.28], ["M9", 56.08, 267.28], ["M9", 56.08, 271.28],
+  ["M9", 56.08, 305.28], ["M9", 56.08, 309.28], ["M9", 56.08, 313.28], ["M9", 56.08, 317.28], ["M9", 56.08, 321.28],
+  ["M9", 56.08, 355.28], ["M9", 56.08, 359.28], ["M9", 56.08, 363.28], ["M9", 56.08, 367.28], ["M9", 56.08, 371.28],
+  ["M9", 56.08, 405.28], ["M9", 56.08, 409.28], ["M9", 56.08, 413.28], ["M9", 56.08, 415.71], ["M9", 56.08, 415.71],
+  ["M9", 106.08, 5.28], ["M9", 106.08, 9.28], ["M9", 106.08, 13.28], ["M9", 106.08, 17.28], ["M9", 106.08, 21.28],
+  ["M9", 106.08, 55.28], ["M9", 106.08, 59.28], ["M9", 106.08, 63.28], ["M9", 106.08, 67.28], ["M9", 106.08, 71.28],
+  ["M9", 106.08, 105.28], ["M9", 106.08, 109.28], ["M9", 106.08, 113.28], ["M9", 106.08, 117.28], ["M9", 106.08, 121.28],
+  ["M9", 106.08, 155.28], ["M9", 106.08, 159.28], ["M9", 106.08, 163.28], ["M9", 106.08, 167.28], ["M9", 106.08, 171.28],
+  ["M9", 106.08, 205.28], ["M9", 106.08, 209.28], ["M9", 106.08, 213.28], ["M9", 106.08, 217.28], ["M9", 106.08, 221.28],
+  ["M9", 106.08, 255.28], ["M9", 106.08, 259.28], ["M9", 106.08, 263.28], ["M9", 106.08, 267.28], ["M9", 106.08, 271.28],
+  ["M9", 106.08, 305.28], ["M9", 106.08, 309.28], ["M9", 106.08, 313.28], ["M9", 106.08, 317.28], ["M9", 106.08, 321.28],
+  ["M9", 106.08, 355.28], ["M9", 106.08, 359.28], ["M9", 106.08, 363.28], ["M9", 106.08, 367.28], ["M9", 106.08, 371.28],
+  ["M9", 106.08, 405.28], ["M9", 106.08, 409.28], ["M9", 106.08, 413.28], ["M9", 106.08, 415.71], ["M9", 106.08, 415.71],
+  ["M9", 156.08, 5.28], ["M9", 156.08, 9.28], ["M9", 156.08, 13.28], ["M9", 156.08, 17.28], ["M9", 156.08, 21.28],
+  ["M9", 156.08, 55.28], ["M9", 156.08, 59.28], ["M9", 156.08, 63.28], ["M9", 156.08, 67.28], ["M9", 156.08, 71.28],
+  ["M9", 156.08, 105.28], ["M9", 156.08, 109.28], ["M9", 156.08, 113.28], ["M9", 156.08, 117.28], ["M9", 156.08, 121.28],
+  ["M9", 156.08, 155.28], ["M9", 156.08, 159.28], ["M9", 156.08, 163.28], ["M9", 156.08, 167.28], ["M9", 156.08, 171.28],
+  ["M9", 156.08, 205.28], ["M9", 156.08, 209.28], ["M9", 156.08, 213.28], ["M9", 156.08, 217.28], ["M9", 156.08, 221.28],
+  ["M9", 156.08, 255.28], ["M9", 156.08, 259.28], ["M9", 156.08, 263.28], ["M9", 156.08, 267.28], ["M9", 156.08, 271.28],
+  ["M9", 156.08, 305.28], ["M9", 156.08, 309.28], ["M9", 156.08, 313.28], ["M9", 156.08, 317.28], ["M9", 156.08, 321.28],
+  ["M9", 156.08, 355.28], ["M9", 156.08, 359.28], ["M9", 156.08, 363.28], ["M9", 156.08, 367.28], ["M9", 156.08, 371.28],
+  ["M9", 156.08, 405.28], ["M9", 156.08, 409.28], ["M9", 156.08, 413.28], ["M9", 156.08, 415.71], ["M9", 156.08, 415.71],
+  ["M9", 206.08, 5.28], ["M9", 206.08, 9.28], ["M9", 206.08, 13.28], ["M9", 206.08, 17.28], ["M9", 206.08, 21.28],
+  ["M9", 206.08, 55.28], ["M9", 206.08, 59.28], ["M9", 206.08, 63.28], ["M9", 206.08, 67.28], ["M9", 206.08, 71.28],
+  ["M9", 206.08, 105.28], ["M9", 206.08, 109.28], ["M9", 206.08, 113.28], ["M9", 206.08, 117.28], ["M9", 206.08, 121.28],
+  ["M9", 206.08, 155.28], ["M9", 206.08, 159.28], ["M9", 206.08, 163.28], ["M9", 206.08, 167.28], ["M9", 206.08, 171.28],
+  ["M9", 206.08, 205.28], ["M9", 206.08, 209.28], ["M9", 206.08, 213.28], ["M9", 206.08, 217.28], ["M9", 206.08, 221.28],
+  ["M9", 206.08, 255.28], ["M9", 206.08, 259.28], ["M9", 206.08, 263.28], ["M9", 206.08, 267.28], ["M9", 206.08, 271.28],
+  ["M9", 206.08, 305.28], ["M9", 206.08, 309.28], ["M9", 206.08, 313.28], ["M9", 206.08, 317.28], ["M9", 206.08, 321.28],
+  ["M9", 206.08, 355.28], ["M9", 206.08, 359.28], ["M9", 206.08, 363.28], ["M9", 206.08, 367.28], ["M9", 206.08, 371.28],
+  ["M9", 206.08, 405.28], ["M9", 206.08, 409.28], ["M9", 206.08, 413.28], ["M9", 206.08, 415.71], ["M9", 206.08, 415.71],
+  ["M9", 256.08, 5.28], ["M9", 256.08, 9.28], ["M9", 256.08, 13.28], ["M9", 256.08, 17.28], ["M9", 256.08, 21.28],
+  ["M9", 256.08, 55.28], ["M9", 256.08, 59.28], ["M9", 256.08, 63.28], ["M9", 256.08, 67.28], ["M9", 256.08, 71.28],
+  ["M9", 256.08, 105.28], ["M9", 256.08, 109.28], ["M9", 256.08, 113.28], ["M9", 256.08, 117.28], ["M9", 256.08, 121.28],
+  ["M9", 256.08, 155.28], ["M9", 256.08, 159.28], ["M9", 256.08, 163.28], ["M9", 256.08, 167.28], ["M9", 256.08, 171.28],
+  ["M9", 256.08, 205.28], ["M9", 256.08, 209.28], ["M9", 256.08, 213.28], ["M9", 256.08, 217.28], ["M9", 256.08, 221.28],
+  ["M9", 256.08, 255.28], ["M9", 256.08, 259.28], ["M9", 256.08, 263.28], ["M9", 256.08, 267.28], ["M9", 256.08, 271.28],
+  ["M9", 256.08, 305.28], ["M9", 256.08, 309.28], ["M9", 256.08, 313.28], ["M9", 256.08, 317.28], ["M9", 256.08, 321.28],
+  ["M9", 256.08, 355.28], ["M9", 256.08, 359.28], ["M9", 256.08, 363.28], ["M9", 256.08, 367.28], ["M9", 256.08, 371.28],
+  ["M9", 256.08, 405.28], ["M9", 256.08, 409.28], ["M9", 256.08, 413.28], ["M9", 256.08, 415.71], ["M9", 256.08, 415.71],
+  ["M9", 306.08, 5.28], ["M9", 306.08, 9.28], ["M9", 306.08, 13.28], ["M9", 306.08, 17.28], ["M9", 306.08, 21.28],
+  ["M9", 306.08, 55.28], ["M9", 306.08, 59.28], ["M9", 306.08, 63.28], ["M9", 306.08, 67.28], ["M9", 306.08, 71.28],
+  ["M9", 306.08, 105.28], ["M9", 306.08, 109.28], ["M9", 306.08, 113.28], ["M9", 306.08, 117.28], ["M9", 306.08, 121.28],
+  ["M9", 306.08, 155.28], ["M9", 306.08, 159.28], ["M9", 306.08, 163.28], ["M9", 306.08, 167.28], ["M9", 306.08, 171.28],
+  ["M9", 306.08, 205.28], ["M9", 306.08, 209.28], ["M9", 306.08, 213.28], ["M9", 306.08, 217.28], ["M9", 306.08, 221.28],
+  ["M9", 306.08, 255.28], ["M9", 306.08, 259.28], ["M9", 306.08, 263.28], ["M9", 306.08, 267.28], ["M9", 306.08, 271.28],
+  ["M9", 306.08, 305.28], ["M9", 306.08, 309.28], ["M9", 306.08, 313.28], ["M9", 306.08, 317.28], ["M9", 306.08, 321.28],
+  ["M9", 306.08, 355.28], ["M9", 306.08, 359.28], ["M9", 306.08, 363.28], ["M9", 306.08, 367.28], ["M9", 306.08, 371.28],
+  ["M9", 306.08, 405.28], ["M9", 306.08, 409.28], ["M9", 306.08, 413.28], ["M9", 306.08, 415.71], ["M9", 306.08, 415.71],
+  ["M9", 356.08, 5.28], ["M9", 356.08, 9.28], ["M9", 356.08, 13.28], ["M9", 356.08, 17.28], ["M9", 356.08, 21.28],
+  ["M9", 356.08, 55.28], ["M9", 356.08, 59.28], ["M9", 356.08, 63.28], ["M9", 356.08, 67.28], ["M9", 356.08, 71.28],
+  ["M9", 356.08, 105.28], ["M9", 356.08, 109.28], ["M9", 356.08, 113.28], ["M9", 356.08, 117.28], ["M9", 356.08, 121.28],
+  ["M9", 356.08, 155.28], ["M9", 356.08, 159.28], ["M9", 356.08, 163.28], ["M9", 356.08, 167.28], ["M9", 356.08, 171.28],
+  ["M9", 356.08, 205.28], ["M9", 356.08, 209.28], ["M9", 356.08, 213.28], ["M9", 356.08, 217.28], ["M9", 356.08, 221.28],
+  ["M9", 356.08, 255.28], ["M9", 356.08, 259.28], ["M9", 356.08, 263.28], ["M9", 356.08, 267.28], ["M9", 356.08, 271.28],
+  ["M9", 356.08, 305.28], ["M9", 356.08, 309.28], ["M9", 356.08, 313.28], ["M9", 356.08, 317.28], ["M9", 356.08, 321.28],
+  ["M9", 356.08, 355.28], ["M9", 356.08, 359.28], ["M9", 356.08, 363.28], ["M9", 356.08, 367.28], ["M9", 356.08, 371.28],
+  ["M9", 356.08, 405.28], ["M9", 356.08, 409.28], ["M9", 356.08, 413.28], ["M9", 356.08, 415.71], ["M9", 356.08, 415.71],
+  ["M9", 406.08, 5.28], ["M9", 406.08, 9.28], ["M9", 406.08, 13.28], ["M9", 406.08, 17.28], ["M9", 406.08, 21.28],
+  ["M9", 406.08, 55.28], ["M9", 406.08, 59.28], ["M9", 406.08, 63.28], ["M9", 406.08, 67.28], ["M9", 406.08, 71.28],
+  ["M9", 406.08, 105.28], ["M9", 406.08, 109.28], ["M9", 406.08, 113.28], ["M9", 406.08, 117.28], ["M9", 406.08, 121.28],
+  ["M9", 406.08, 155.28], ["M9", 406.08, 159.28], ["M9", 406.08, 163.28], ["M9", 406.08, 167.28], ["M9", 406.08, 171.28],
+  ["M9", 406.08, 205.28], ["M9", 406.08, 209.28], ["M9", 406.08, 213.28], ["M9", 406.08, 217.28], ["M9", 406.08, 221.28],
+  ["M9", 406.08, 255.28], ["M9", 406.08, 259.28], ["M9", 406.08, 263.28], ["M9", 406.08, 267.28], ["M9", 406.08, 271.28],
+  ["M9", 406.08, 305.28], ["M9", 406.08, 309.28], ["M9", 406.08, 313.28], ["M9", 406.08, 317.28], ["M9", 406.08, 321.28],
+  ["M9", 406.08, 355.28], ["M9", 406.08, 359.28], ["M9", 406.08, 363.28], ["M9", 406.08, 367.28], ["M9", 406.08, 371.28],
+  ["M9", 406.08, 405.28], ["M9", 406.08, 409.28], ["M9", 406.08, 413.28], ["M9", 406.08, 415.71], ["M9", 406.08, 415.71],
 ]
 
 # resets
