@@ -372,6 +372,7 @@ module iris_lane (
 
   lane_regfile u_regfile (
     .clk           (clk),
+    .rst           (reset),
     .bank_enable   (bank_enable),
     .bank_write    (bank_write),
     .bank_address  (bank_address),

@@ -1,5 +1,6 @@
 module lane_regfile (
   input  logic             clk,
+  input  logic             rst,
   input  logic [4:0]       bank_enable,
   input  logic [4:0]       bank_write,
   input  logic [4:0][7:0]  bank_address,
@@ -66,7 +67,7 @@ module lane_regfile (
   end
 
   for (genvar b = 0; b < 5; b++) begin : g_check
-    a_read_taken: assert property (@(posedge clk)
+    a_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (take_bank[0][b] | take_bank[1][b] | take_bank[2][b] | merge_bank[b])
       |-> $past(bank_enable[b] & ~bank_write[b]));
   end
