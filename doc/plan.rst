@@ -887,7 +887,9 @@ The lanes carry their grid on M1 and M2 rails with M5 and M6 straps, and
 present their supply pins on M6. The top routes signals up to M7, runs M7
 straps over everything, and is fed by an M8 and M9 mesh from bumps on a 50 um
 pitch over the outline, with the VDD and VSS bumps offset by 25 um. Each bump is
-modelled by its footprint on the M9 straps beneath it.
+centred on an M9 strap of its own rail and modelled by its footprint there. The
+first VSS strap would stand outside the core at the west edge, so VSS has eight
+columns of bumps and VDD nine.
 
 .. list-table::
    :header-rows: 1
@@ -1250,3 +1252,12 @@ arrival and the next group's earliest.
 The SLVT share counts the cells of the final netlist of each level, or of the
 placed netlist while there is none. SRAMs, lane instances, taps, fillers and
 decaps are not counted.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 1c85c84, after the first full pass
+of both levels to GDS and through their sign-off. A later change to the RTL
+needs a reason from a sign-off or project report, a review item or a failing
+test, and names it in its commit message. The bench, the constraints and the
+flow can still change.

@@ -29,4 +29,12 @@ TR3        8c703db  iris_vpu  GDS              +56    0        -35    16       0
 TR4        8c703db  iris_vpu  GDS, sign-off    +38    0        -30    11       0         9,559    63,855 partial: slack fails in shift
 LS2        8c703db  iris_lane sign-off         +44    0        +7.0   0        0         8,814    32,218 SIGNOFF PASS
 M2         ce59aa9  both      mutants          --     --       --     --       --        --       --     lane 29/30, top 28/30; coverage 100%
+LS3        1a6cb72  iris_lane sign-off         +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS, rebuilt on a new machine
+TR5        7c267a7  iris_vpu  GDS, timing      --     0        -9.1   --       0         --       --     scan budgets from the lane clock pin
+TR6        7c267a7  iris_vpu  GDS              --     --       --     --       0         --       --     grid: M8 every 10.8 um, top drop 1.79%
+TR7        7c267a7  iris_vpu  floorplan        --     --       --     --       --        --       --     grid: 4 um M8 refused (PDN-0107)
+TR8        7c267a7  iris_vpu  GDS              --     --       --     --       153       --       --     grid: M8 every 5.4 um, spacing faults
+TR9        7c267a7  iris_vpu  GDS              --     --       --     --       0         --       --     grid: M8 every 6 um, top drop 1.46%
+TR10       9d94bd6  iris_vpu  GDS, checks      +47    0        +5.0   --       0         --       --     grid: M7 every 5.4 um, top drop 0.77%
+LF1        5a90572  iris_lane function         --     --       --     --       --        --       --     29 of 30, 19 of 20 mutants
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
