@@ -912,6 +912,10 @@ columns of bumps and VDD nine.
      - 50.0 um
      - one strap under each line of bumps, as wide as a bump
 
+The 16 um M9 straps break the DRC deck's 2 um maximum width of M9, which the
+technology LEF does not give. They are to become several straps of at most
+2 um under each line of bumps.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

@@ -55,3 +55,6 @@ inverted clock at one load-buffer slot's clock gate survives as in M2. Each
 needs a better test (runs M3).
 
 The DRC deck ran on a draw of 36 of the die's windows of 10 um, as in LS2.
+
+.. image:: ../doc/images/iris_lane_routed.png
+   :alt: the routed lane, its five banks in columns of three and two, the ports on the north edge

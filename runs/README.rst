@@ -37,4 +37,7 @@ TR8        7c267a7  iris_vpu  GDS              --     --       --     --       1
 TR9        7c267a7  iris_vpu  GDS              --     --       --     --       0         --       --     grid: M8 every 6 um, top drop 1.46%
 TR10       9d94bd6  iris_vpu  GDS, checks      +47    0        +5.0   --       0         --       --     grid: M7 every 5.4 um, top drop 0.77%
 LF1        5a90572  iris_lane function         --     --       --     --       --        --       --     29 of 30, 19 of 20 mutants
+TS1        5a90572  iris_vpu  sign-off         +93    0        +7.8   --       --        --       --     FAIL: gatesim, drc (M9 width), ir sources
+TS2        1c85c84  iris_vpu  function, ir     --     --       --     --       --        --       --     FAIL: gatesim from random starts
+LS4        1c85c84  iris_lane sign-off         +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS on the frozen RTL
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====

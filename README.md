@@ -6,7 +6,7 @@ Iris-VPU is the long-vector execution unit that sits beside each core of a serve
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/`. The lane is signed off (runs LS3 and LF1). The top reaches GDS and has had its whole sign-off run (TS1); flat figures come from the project's own checks on the final layouts of both levels (TR10).
+Figures come from the runs listed in `runs/`. The lane is signed off (run LS4). The top reaches GDS and has had its whole sign-off run (TS1); flat figures come from the project's own checks on the final layouts of both levels (TR10).
 
 | target | measured | run | commit |
 |---|---|---|---|
@@ -23,11 +23,11 @@ Figures come from the runs listed in `runs/`. The lane is signed off (runs LS3 a
 | channels between lanes at most 12 um | 11.988 um | P4 | 9525d32 |
 | lanes route to M6, the top to M7 | both, by sign-off's routing check | LS3, TS1 | 1a6cb72, 5a90572 |
 | static IR drop at most 3% per rail, functional and shift | at 1.25 times the peak, both levels added: 1.62% worst (func, VSS), the top 0.77% and the lane 0.98% of their 1% and 2% shares (`ir-drop`); the workload at 1x by sign-off: lane 0.45%, top 0.79% | TR10, LS3, TS2 | 7f6028f, 1a6cb72, 1c85c84 |
-| `op_cycles` at most 32 | 32.00 | LF1, TS1 | 5a90572 |
+| `op_cycles` at most 32 | 32.00 | LS4, TS1 | 1c85c84, 5a90572 |
 | lane cells about 25,000 (limit 50,000) | 27,190 after synthesis, 32,218 placed | LS3 | 1a6cb72 |
 | top's own cells about 17,000 (ceiling 34,000) | 46,204 after synthesis at `LQ_ENTRIES` 6: missed, see the design review, R15 | TR10 | 9d94bd6 |
 | 40 SRAM macros | 40 (five in each of eight lanes) | TS1 | 5a90572 |
-| mutants and coverage | lane 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20; 100% of lines and branches at both levels | LF1, TS2 | 5a90572, 1c85c84 |
+| mutants and coverage | lane 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20; 100% of lines and branches at both levels | LS4, TS2 | 1c85c84 |
 
 ## Build and test
 
@@ -50,6 +50,6 @@ The installed command `signoff` is the project's sign-off, and only its verdict 
 
 ## Status
 
-Iris-VPU is not signed off. The lane partition passed its whole sign-off (run LS3), and its function checks passed again on the current bench (LF1). The top's whole sign-off (TS1) is summarized in `runs/TS1.rst`, and every miss that remains is listed in `signoff/pending`. The top's own logic is far above its planned size (design review, R15).
+Iris-VPU is not signed off. The lane partition passed its whole sign-off on the frozen RTL and the current bench (run LS4). The top's whole sign-off (TS1) is summarized in `runs/TS1.rst`, and the two misses that remain are listed in `signoff/pending`: the M9 straps are wider than the DRC deck allows, and the gate-level simulation stops at a lane assertion from a random start. The top's own logic is far above its planned size (design review, R15).
 
 The RTL is frozen at commit 1c85c84. A later change to `rtl/` needs a reason from a sign-off or project report, a review item or a failing test, named in its commit message.
