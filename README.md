@@ -22,6 +22,7 @@ Figures come from the runs listed in `runs/`. The lane is signed off (run LS4). 
 | lane aspect about 1:1.6 | 100.764 x 159.840 um (16,106 um²), 1:1.586 | LS3 | 1a6cb72 |
 | channels between lanes at most 12 um | 11.988 um | P4 | 9525d32 |
 | lanes route to M6, the top to M7 | both, by sign-off's routing check | LS3, TS1 | 1a6cb72, 5a90572 |
+| no DRC marker in the GDS | lane: none in its drawn windows; top: 17 markers of the 2 um maximum width of M9 on the 16 um M9 straps, missed (listed in `signoff/pending`) | LS4, TS1 | 1c85c84, 5a90572 |
 | static IR drop at most 3% per rail, functional and shift | at 1.25 times the peak, both levels added: 1.62% worst (func, VSS), the top 0.77% and the lane 0.98% of their 1% and 2% shares (`ir-drop`); the workload at 1x by sign-off: lane 0.45%, top 0.79% | TR10, LS3, TS2 | 7f6028f, 1a6cb72, 1c85c84 |
 | `op_cycles` at most 32 | 32.00 | LS4, TS1 | 1c85c84, 5a90572 |
 | lane cells about 25,000 (limit 50,000) | 27,190 after synthesis, 32,218 placed | LS3 | 1a6cb72 |
