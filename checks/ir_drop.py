@@ -9,7 +9,8 @@ SUPPLY_V = 0.63
 SHARES = {"top": 1.0, "lane": 2.0}
 TOTAL = 3.0
 MODES = ("func", "shift")
-BUMP_POINT_UM = 4.0
+BUMP_POINT_UM = 2.0      # a source point as wide as the M9 strap under it
+POINTS_PER_BUMP = 25     # five points on each of the five straps under a pad
 RAILS = ("VDD", "VSS")
 
 FLOP = re.compile(r"^\s*(?:SDFH|DFFHQN)\w*\s+\\?(\S+?)\$_\w+\s*\(")
@@ -172,9 +173,9 @@ def sources(args):
             line = f"{x:.3f}, {y:.3f}, {BUMP_POINT_UM}, {volts}"
             if line not in lines:
                 lines.append(line)
-        # The self-test keeps the first bump alone, its five points.
+        # The self-test keeps the first bump alone, its points on the five straps.
         if args.bumps:
-            lines = lines[:5 * args.bumps]
+            lines = lines[:POINTS_PER_BUMP * args.bumps]
         (out_dir / f"{net}.csv").write_text("\n".join(lines) + "\n")
         print(f"{net}: {len(lines)} source points")
     return 0

@@ -59,6 +59,12 @@ the same way from the cell area of the first synthesis, with the taps that the
 rows need, the outline is 100.764 x 159.840 um (1 to 1.586), which the flow
 uses and run P3 places at 55.2%.
 
+The specification's goal for the lane's outline is at most 16,500 um². It is
+the placed area of the frozen design (8,551 um² at 55.0% in run LS4) at 54%
+utilization, 15,835 um² of core, shaped 1 to 1.6 with the 1.08 um margins
+around the core: 101.64 x 161.33 um, or 16,398 um². The outline in use has
+16,106 um².
+
 .. list-table::
    :header-rows: 1
    :widths: 22 16 18 44
@@ -162,6 +168,11 @@ decide, and the band is 84 um high.
    * - die height
      - 2 x 159.840 + 84.24 + 2 x 6, on the row grid
      - 416.880
+
+The specification's goal for the top is at most 193,500 um², two rows of four
+lane outlines at the lane's goal with the same channels, band and edges:
+(4 x 101.64 + 3 x 12 + 2 x 6) x (2 x 161.33 + 84.24 + 2 x 6) um, or
+190,416 um². The die in use has 188,061 um².
 
 The port registers, the load path, the store queue and the load queue sit at
 the west end of the band, next to the pins. The segment valid array, the buffer
@@ -886,10 +897,9 @@ Power
 The lanes carry their grid on M1 and M2 rails with M5 and M6 straps, and
 present their supply pins on M6. The top routes signals up to M7, runs M7
 straps over everything, and is fed by an M8 and M9 mesh from bumps on a 50 um
-pitch over the outline, with the VDD and VSS bumps offset by 25 um. Each bump is
-centred on an M9 strap of its own rail and modelled by its footprint there. The
-first VSS strap would stand outside the core at the west edge, so VSS has eight
-columns of bumps and VDD nine.
+pitch over the outline, with the VDD and VSS bumps offset by 25 um in both
+directions. VSS and VDD each have nine columns of bumps, VSS nine rows and VDD
+eight.
 
 .. list-table::
    :header-rows: 1
@@ -908,13 +918,23 @@ columns of bumps and VDD nine.
      - 6.0 um
      - feeds the M7 straps, at the layer's largest width
    * - M9
-     - 16.0 um
-     - 50.0 um
-     - one strap under each line of bumps, as wide as a bump
+     - 5 x 2.0 um, 3 um apart
+     - 50.0 um per group
+     - one group under each line of bumps, 14 um across
 
-The 16 um M9 straps break the DRC deck's 2 um maximum width of M9, which the
-technology LEF does not give. They are to become several straps of at most
-2 um under each line of bumps.
+The DRC deck allows M8 and M9 at most 2 um wide (M8.W.5, M9.W.5) and wants
+such straps 1 um apart (M8.S.8, M9.S.8), and the technology LEF gives no
+maximum width, so the floorplan check holds every supply wire to these rules.
+A bump is a 16 um pad, and five straps at the smallest legal pitch of 3 um fit
+under it. The group's size follows from the bump current and the top's share of
+the drop. At 1.25 times the functional peak the block draws 302.5 mW, or 480 mA
+on each rail, so a VDD bump carries 6.7 mA and a VSS bump 5.9 mA. Each strap
+of a group carries a fifth of it, 1.3 mA, and feeds the M8 straps that it
+crosses along the 50 um to the next bump of its line. Fed from both ends and
+drawn evenly, a strap loses I x R / 8 at mid-span. At 0.4 ohm a square, the
+M9 sheet resistance of sign-off's drop analysis, a 2 um strap has 10 ohm over 50 um, which gives 1.7 mV, about a
+quarter of the top's 6.3 mV share, and leaves the rest to M8 and M7. Three straps
+would take 2.8 mV, and one 16 um strap, which the deck forbids, 1.0 mV.
 
 .. list-table::
    :header-rows: 1

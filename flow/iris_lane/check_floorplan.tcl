@@ -127,6 +127,8 @@ foreach net [$block getNets] {
   }
 }
 check {$highest <= 6} "supply wires up to M$highest (M6)"
+source [file join [file dirname [info script]] .. grid_rules.tcl]
+grid_rules $block
 
 # scan flops, their enable and their chains
 # Nets are followed through the buffers and inverters that repair puts in.

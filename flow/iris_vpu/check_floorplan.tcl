@@ -122,6 +122,8 @@ foreach net [$block getNets] {
 }
 set supply_wires [lsort -unique $supply_wires]
 check {"M8" in $supply_wires && "M9" in $supply_wires && "M7" in $supply_wires} "supply wires on $supply_wires (M7 straps, M8 and M9 mesh)"
+source [file join [file dirname [info script]] .. grid_rules.tcl]
+grid_rules $block
 
 # band utilization, for the record
 set cell_area 0.0

@@ -20,12 +20,17 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # mesh under the bumps
-# Bumps stand on a 50 um pitch with VSS 25 um from VDD, so each M9 strap runs under one line of
-# bumps of its own net, as wide as the bump. The M8 straps, at their largest width, feed every M7
-# strap each 6 um: fed only every 50 um, the thin M7 straps over the lanes lost about 15 mV at
-# 1.25 times the functional peak.
+# Bumps stand on a 50 um pitch with VSS 25 um from VDD in both directions. The DRC deck allows M8
+# and M9 at most 2 um wide (M8.W.5, M9.W.5) and wants straps of that width at least 1 um apart
+# (M8.S.8, M9.S.8), so each line of bumps stands over a group of five 2 um M9 straps of its own
+# net on a 3 um pitch, 14 um across, under the 16 um pad. Each group is one stripe with its net
+# named five times: straps of one net from separate stripes closer than 3 um are dropped without
+# a message. A group's first strap stands at its offset from the core's west edge. The M8 straps,
+# at their largest width, feed every M7 strap each 6 um: fed only every 50 um, the thin M7 straps
+# over the lanes lost about 15 mV at 1.25 times the functional peak.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 16.0 -spacing 9.0 -pitch 50.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 50.0 -offset 6.2 -nets {VSS VSS VSS VSS VSS}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 50.0 -offset 31.2 -nets {VDD VDD VDD VDD VDD}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
