@@ -51,6 +51,9 @@ $(LANE_RESULTS)/3_place.def: $(LANE_BUILD)/place.inputs
 
 lane-place: $(LANE_RESULTS)/3_place.def
 
+# the placed database comes with the DEF, and the top's placed views read it
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_place.def ;
+
 # every query of each mode's constraints matches, and every endpoint is timed
 define lane_check_sdc
 	$(foreach mode,func shift capture,
@@ -133,8 +136,12 @@ $(LANE_ABSTRACT)/iris_lane.lef: $(LANE_RESULTS)/6_final.def constraints/iris_lan
 lane-abstract: $(LANE_ABSTRACT)/iris_lane.lef
 
 # the whole sign-off of the final lane
+# Its runs only judge, so their thread count is free of the flow's, which is pinned for repeatable
+# layouts.
+SIGNOFF_THREADS ?= 8
+
 lane-signoff: $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds
-	signoff run -j $(THREADS) signoff/iris_lane.toml
+	signoff run -j $(SIGNOFF_THREADS) signoff/iris_lane.toml
 
 .PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-abstract lane-signoff
 
@@ -262,7 +269,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 
 # the whole sign-off of the final top
 top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run -j $(THREADS) signoff/iris_vpu.toml -D build=$(TOP_BUILD)
+	signoff run -j $(SIGNOFF_THREADS) signoff/iris_vpu.toml -D build=$(TOP_BUILD)
 
 # the top's back end on the lane's final views
 # It runs from synthesis on in a build folder of its own, so that CI keeps the placed views. The
@@ -282,6 +289,15 @@ top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied
 	$(MAKE) --no-print-directory top-$* TOP_BUILD=$(TOP_FINAL_BUILD) LANE_VIEWS=$(TOP_FINAL_VIEWS) -o $(TOP_FINAL_VIEWS)/iris_lane.lef
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-final-views
+
+# the kit's DRC deck on windows of the top's supply mesh, a quick look ahead of sign-off's full run
+DRC_WINDOWS ?= 0,0,60,60 200,180,260,240 391,357,451,417
+
+drc-windows:
+	python3 checks/drc_windows.py $(TOP_RESULTS)/6_final.gds --top iris_vpu \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(addprefix --window ,$(DRC_WINDOWS)) -o $(TOP_BUILD)/drc_windows
+
+.PHONY: drc-windows
 
 # hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
 # constraints and chain map
@@ -317,16 +333,29 @@ views: $(VIEWS)/iris_lane/iris_lane.gds $(VIEWS)/iris_vpu/iris_vpu.gds
 
 .PHONY: views
 
-# the test command: sources, bench and mutants at both levels, the four-state reset check, then both levels through placement
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+# the test command: sources, bench and mutants at both levels, the four-state reset check, both levels
+# through placement and the scan simulation on the placed netlists
+# The parts are independent but for the lane's placement, which the top's views need, so .ci/run
+# starts them side by side (make -j). Sign-off's function runs take FUNCTION_THREADS each, so that
+# four of them and one flow fill the machine without crowding it.
+FUNCTION_THREADS ?= 3
+LEVELS = iris_lane iris_vpu
 
-.PHONY: ci ci-function model
+.PHONY: ci ci-function bump-map-check model
 
-ci-function:
-	signoff run -j $(THREADS) signoff/iris_lane.toml --only $(SIGNOFF_ONLY) --out build/signoff/ci_iris_lane
-	signoff run -j $(THREADS) signoff/iris_vpu.toml --only $(SIGNOFF_ONLY) --out build/signoff/ci_iris_vpu
+ci-function: $(foreach level,$(LEVELS),ci-checks-$(level) ci-mutants-$(level))
 
-ci: ci-function xcheck lane-ci top-ci scan-sim
+ci-checks-%:
+	signoff run -j $(FUNCTION_THREADS) signoff/$*.toml --only lock,design,bench --out build/signoff/ci_$*
+
+ci-mutants-%:
+	signoff run -j $(FUNCTION_THREADS) signoff/$*.toml --only mutants --out build/signoff/ci_$*_mutants
+
+# the top's sign-off configuration holds the bump map as its generator writes it
+bump-map-check:
+	python3 flow/iris_vpu/bump_map.py signoff/iris_vpu.toml --check
+
+ci: ci-function bump-map-check xcheck lane-ci top-ci scan-sim
 
 # the scan simulation reads the placed netlists and chain maps
 # Any other stage is only read, so that a run on the final netlists never starts the flow.
@@ -505,8 +534,13 @@ ir-activity: workload-dump
 .PHONY: ir-drop ir-drop-selftest ir-activity
 
 # every level to GDS and through its sign-off, then the project's checks on the final layouts
-.PHONY: signoff
+.PHONY: signoff signoff-levels
 
-signoff: lane-signoff top-back-signoff
+# The top's sign-off reads the lane's finished run, so it starts once that has passed, while the
+# top's back end runs beside the lane's sign-off (make -j 2 signoff).
+signoff-levels: lane-signoff top-back-gds
+	$(MAKE) --no-print-directory top-back-signoff
+
+signoff: signoff-levels
 	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
 	$(MAKE) --no-print-directory scan-sim TOP_BUILD=$(TOP_FINAL_BUILD) SCAN_STAGE=6_final
