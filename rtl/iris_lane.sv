@@ -389,13 +389,18 @@ module iris_lane (
     .merge_word    (merge_word)
   );
 
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+
   // the arithmetic units must match the side information
-  a_result_timing: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_result_timing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     (result_valid == (fma_out_valid[0] | alu_out_valid)) && (fma_out_valid[0] == fma_out_valid[1]));
 
   // a segment that leaves for the arithmetic units two cycles after it is taken, and whose
   // result goes straight into its bank, is reported eight cycles after it is taken
-  a_report_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_report_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)
     $past(issue_valid, 8) && $past(fma_valid | alu_valid, 6) && $past(result_direct, 1)
     && ($past(head_entry, 6) == $past(issue_entry, 8))
     && ($past(head_dst, 6) == $past(issue_dst, 8))

@@ -118,7 +118,12 @@ module lane_arbiter (
     end
   end
 
-  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ((read_set & drain_set) | (read_set & direct_set) | (read_set & load_set)
      | (drain_set & direct_set) | (drain_set & load_set) | (direct_set & load_set)) == 5'd0);
 

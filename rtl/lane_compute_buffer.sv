@@ -251,7 +251,12 @@ module lane_compute_buffer (
     assign entry_data[e] = data;
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) enter |-> (enter_select != '0));
-  a_candidate: assert property (@(posedge clk) disable iff (rst !== 1'b0) (drain_bank != 5'd0) |-> $onehot(candidate));
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) enter |-> (enter_select != '0));
+  a_candidate: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (drain_bank != 5'd0) |-> $onehot(candidate));
 
 endmodule

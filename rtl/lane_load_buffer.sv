@@ -303,8 +303,13 @@ module lane_load_buffer (
     wb_ld_seg <= head_seg;
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_valid |-> !load_full);
-  a_head_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid |-> !load_full);
+  a_head_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     load_pending == |(slot_valid & head_select)
     && (!load_pending
         || (load_bank == slot_bank[head] && load_row == {slot_row_high[head], slot_seg[head]})));

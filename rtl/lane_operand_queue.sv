@@ -395,11 +395,16 @@ module lane_operand_queue (
     st_data <= head_word[0];
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue_valid |-> !(&slot_valid));
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) issue_valid |-> !(&slot_valid));
 
   // a head slot with no read pending in the previous cycle has all its words
   for (genvar s = 0; s < SLOTS; s++) begin : g_quick
-    a_quick_leave: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_quick_leave: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       $past(rst) == 1'b0 && $past(slot_valid[s] && slot_pending[s] == 3'd0) && head_select[s]
       |-> leave);
   end

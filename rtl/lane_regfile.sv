@@ -66,8 +66,13 @@ module lane_regfile (
     end
   end
 
+  // The assertions judge nothing until the reset has been seen: from a random start the reset
+  // register can read low before the core reset has reached it.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+
   for (genvar b = 0; b < 5; b++) begin : g_check
-    a_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       (take_bank[0][b] | take_bank[1][b] | take_bank[2][b] | merge_bank[b])
       |-> $past(bank_enable[b] & ~bank_write[b]));
   end
