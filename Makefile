@@ -133,6 +133,8 @@ $(LANE_ABSTRACT)/iris_lane.lef: $(LANE_RESULTS)/6_final.def constraints/iris_lan
 	$(call layout_script,flow/iris_lane/final_views.tcl,$(@D)/views_TT.log,CORNER=TT $(LANE_FINAL_VIEWS))
 	$(call layout_script,flow/iris_lane/final_views.tcl,$(@D)/views_FF.log,CORNER=FF $(LANE_FINAL_VIEWS))
 
+$(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib): $(LANE_ABSTRACT)/iris_lane.lef ;
+
 lane-abstract: $(LANE_ABSTRACT)/iris_lane.lef
 
 # the whole sign-off of the final lane
