@@ -11,8 +11,9 @@ define synthesize
 endef
 
 # $(call flow,CONFIG,WORK_DIR,TARGETS): the layout flow's own make, with the router's executable
+# Its stages run one after another, also under make -j, since each reads the one before.
 define flow
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(THREADS) $(3)
 endef
 
