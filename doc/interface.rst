@@ -427,7 +427,16 @@ Where requests meet
        name the same register.
    * - a load into a register that still has an older result waiting in a
        lane's compute write buffer
-     - the older result is written first, so the load data stays.
+     - the older result is written first, so the load data stays. The return
+       waits in the lane until then.
+   * - results for several banks waiting in one lane's compute write buffer
+     - the order between banks is free, within one limit. Register ``p`` lies
+       in bank ``p mod 5``, and the buffer holds up to 24 results. While no
+       operation in flight reads a register of a bank and fewer than eight
+       load returns wait in the lane, the lane writes one of that bank's
+       results in at least one of any five consecutive cycles. Once this
+       holds, and while it lasts, a result of that bank waits at most 120
+       more cycles.
    * - a store reading a segment being written
      - the store waits for the segment's valid bit and reads the new value.
    * - a register freed and dispatched again as a destination

@@ -1056,8 +1056,11 @@ reference model in every run.
        load events together
    * - ``banks``
      - sources sharing a bank, reads against a buffered write, loads into a
-       busy bank, and trains that read one bank twice a segment, whose
-       completions must come two cycles a segment apart
+       busy bank, trains that read one bank twice a segment, whose
+       completions must come two cycles a segment apart, and a load into a
+       bank that nothing reads beside a stream that keeps the bank below it
+       buffered, which must complete within the interface's limit for
+       buffered results
 
 Every reset run makes an access in the first cycle after the reset ends. The
 project's own scripts add a shift simulation through all 40 chains with

@@ -13,6 +13,13 @@ module iris_vpu_tb;
   // an entry freed by a completion may still be reported busy for a few cycles
   localparam int  LQ_FREE_MARGIN = 4;
 
+  // a lane writes a buffered result of a bank that no operation reads at least once in five cycles,
+  // and holds at most 24 results
+  localparam int  QUIET_BANK_CYCLES = 5 * 24;
+
+  // a return freed by the last buffered result of its row needs a few cycles to reach the bank
+  localparam int  FREED_RETURN_MARGIN = 4;
+
   // the ring side needs a few of its cycles to carry a new configuration across
   localparam int  CONFIG_SETTLE_RING_CYCLES = 12;
 
@@ -2228,6 +2235,89 @@ module iris_vpu_tb;
                        items[i - 1].op.describe(), 2 * (items[i].op.seg_last + 1), banks[0]));
   endtask
 
+  // a load of one segment, the other segments with no returns
+  function automatic operation one_return_load(int dst, int segment);
+    operation op;
+    load_return_t beat;
+    op = make_full_load(dst);
+    beat = op.returns[segment];
+    foreach (op.count[s])
+      op.count[s] = s == segment ? 1 : 0;
+    op.returns.delete();
+    op.returns.push_back(beat);
+    return op;
+  endfunction
+
+  // the target's last results wait in the held bank behind a reader of that bank, and a stream that
+  // reads neither bank keeps results waiting in the bank below it. The target is loaded again at once.
+  // Once the reader has completed, the held bank's results take turns with the stream's, so the load's
+  // return waits for them no longer than the interface allows
+  task automatic load_beside_refilled_bank(int stream_bank, int stream_length);
+    int held_bank;
+    int others[3];
+    int target;
+    int neighbour;
+    int source;
+    int dst;
+    bit held_read;
+    longint start;
+    longint waited;
+    longint unheld;
+    flight writer;
+    flight reader;
+    flight load;
+    flight reference;
+    held_bank = (stream_bank + 1) % 5;
+    for (int k = 0; k < 3; k++)
+      others[k] = (stream_bank + 2 + k) % 5;
+    take_register(held_bank, target);
+    pinned[target] = 1;
+    take_register(held_bank, neighbour);
+    pinned[neighbour] = 1;
+    take_register(stream_bank, source);
+    pinned[source] = 1;
+
+    draw(4, others[0], -1, others[1], -1, others[2], -1);
+    writer = push(make_fp(drawn_func, target, drawn[0], drawn[1], drawn[2], 31));
+    take_register(stream_bank, dst);
+    draw(4, others[0], -1, others[1], -1, others[2], -1);
+    reader = push(make_fp(drawn_func, dst, neighbour, source, drawn[2], 15));
+    for (int i = 0; i < stream_length; i++) begin
+      take_register(stream_bank, dst);
+      draw(4, others[0], -1, others[1], -1, others[2], -1);
+      void'(push(make_fp(drawn_func, dst, drawn[0], drawn[1], drawn[2], 31)));
+    end
+    load = push(one_return_load(target, 31));
+    load.after = writer;
+    load.alloc_delay = 0;
+    pinned = 0;
+
+    held_read = 0;
+    while (!load.completed) begin
+      next_cycle();
+      if (reader.completed)
+        for (int r = held_bank; r < REGISTERS; r += 5)
+          held_read |= readers[r] != 0;
+    end
+    wait_idle(8000);
+    if (held_read)
+      fail($sformatf("bank %0d was read after %s completed", held_bank, reader.op.describe()));
+
+    // the same path with nothing buffered
+    reference = push(one_return_load(neighbour, rng_test.below(SEGMENTS)));
+    reference.alloc_delay = 0;
+    wait_idle(4000);
+    unheld = reference.completed_at - reference.last_return;
+
+    start = load.last_return > reader.completed_at ? load.last_return : reader.completed_at;
+    waited = load.completed_at - start;
+    $display("load into bank %0d beside a stream into bank %0d: completed %0d cycles after its return and %0d after the last reader of its bank, %0d with nothing buffered",
+             held_bank, stream_bank, load.completed_at - load.last_return, load.completed_at - reader.completed_at, unheld);
+    if (waited - unheld > QUIET_BANK_CYCLES + FREED_RETURN_MARGIN)
+      fail($sformatf("%s completed %0d cycles after %s, the last reader of bank %0d, and a return with nothing buffered takes %0d",
+                     load.op.describe(), load.completed_at - reader.completed_at, reader.op.describe(), held_bank, unheld));
+  endtask
+
   // sources sharing a bank, reads against a buffered write and loads into a busy bank
   task automatic test_banks();
     int bank;
@@ -2306,6 +2396,10 @@ module iris_vpu_tb;
         next_cycle();
       shared_bank_train(6);
     end
+    wait_idle(8000);
+
+    for (int bank = 0; bank < 5; bank++)
+      load_beside_refilled_bank(bank, 6);
     store_registers({REGISTERS{1'b1}});
   endtask
 
