@@ -546,3 +546,6 @@ signoff-levels: lane-signoff top-back-gds
 signoff: signoff-levels
 	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
 	$(MAKE) --no-print-directory scan-sim TOP_BUILD=$(TOP_FINAL_BUILD) SCAN_STAGE=6_final
+
+# hand-off reports
+include reports.mk
