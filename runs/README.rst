@@ -40,4 +40,7 @@ LF1        5a90572  iris_lane function         --     --       --     --       -
 TS1        5a90572  iris_vpu  sign-off         +93    0        +7.8   --       --        --       --     FAIL: gatesim, drc (M9 width), ir sources
 TS2        1c85c84  iris_vpu  function, ir     --     --       --     --       --        --       --     FAIL: gatesim from random starts
 LS4        1c85c84  iris_lane sign-off         +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS on the frozen RTL
+TR11       7558350  iris_vpu  GDS, checks      +93    0        +8.0   --       --        --       --     M9 in 2 um straps, top drop 0.63%
+M3         d307b47  iris_lane mutants          --     --       --     --       --        --       --     drain bound: 29 of 30, 20 of 20
+TS3        428501e  iris_vpu  gatesim          --     --       --     --       --        --       --     24 of 24 runs from random starts
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
