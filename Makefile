@@ -220,9 +220,16 @@ top-picture: $(TOP_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DEF) LANE_LEF=$(LANE_VIEWS)/iris_lane.lef PICTURE=$(TOP_BUILD)/iris_vpu.png \
 	  openroad -exit -no_splash -threads $(THREADS) flow/iris_vpu/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
+# the routed top, and its supply mesh over the south-west corner (make top-back-pictures)
+top-pictures: $(TOP_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< LANE_LEF=$(LANE_VIEWS)/iris_lane.lef PICTURE=$(TOP_BUILD)/iris_vpu_routed.png \
+	  openroad -exit -no_splash -threads $(THREADS) flow/iris_vpu/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< LANE_LEF=$(LANE_VIEWS)/iris_lane.lef PICTURE=$(TOP_BUILD)/iris_vpu_grid.png \
+	  openroad -exit -no_splash -threads $(THREADS) flow/iris_vpu/picture_grid.tcl > $(TOP_BUILD)/picture_grid.log 2>&1
+
 top-ci: top-place top-check-floorplan top-early
 
-.PHONY: top-lane-abstract top-floorplan top-place top-check-floorplan top-early top-picture top-ci
+.PHONY: top-lane-abstract top-floorplan top-place top-check-floorplan top-early top-picture top-pictures top-ci
 
 # clock tree, with timing repaired at both corners
 $(TOP_BUILD)/cts.inputs: $(TOP_DEF) $(TOP_CONFIG) constraints/iris_vpu_func.sdc $(wildcard flow/iris_vpu/cts_*.tcl) FORCE
