@@ -1,0 +1,496 @@
+Iris-VPU integration
+====================
+
+Iris-VPU is delivered as one hard block, ``iris_vpu``, built in ASAP7 for an
+850 MHz core clock. It holds eight copies of the hardened lane ``iris_lane`` in
+two rows of four, with the top's own logic in a band between the rows. The
+block connects to one core, to that core's load/store unit and to the
+configuration ring. It is supplied from bumps over its whole outline.
+
+What is seen at the ports is specified in the Iris-VPU interface, and the
+structure behind it in the Iris-VPU plan. Each measured figure below names the
+run that made it, as listed in Runs.
+
+The block is not signed off. The open items are listed at the end.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 451.116 x 416.880 um, origin at the south-west corner
+   * - core
+     - 1.080 um inside the die on every side
+   * - lanes
+     - 100.764 x 159.840 um each, north row mirrored (MX), south row R0,
+       6 um from the die edge and 11.988 um apart (run P4)
+   * - signal routing
+     - M2 to M7
+   * - power
+     - M7 to M9 straps over the whole die, M9 as the supply pins
+
+The block occupies every layer up to M9 over its whole outline. The chip
+connects to it only through the pins below and the bumps on the M9 straps. Pin
+and strap coordinates are read from the top's final layout (run TR11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - edge
+     - layers
+     - pins
+     - position
+   * - west
+     - M4, M6
+     - 1,520: dispatch, completion, load/store, ``clk``, ``rst_n``,
+       ``scan_clk0`` to ``scan_clk3``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - within the band, y = 166.38 to 250.51 um
+   * - south
+     - M5, M7
+     - 20: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+     - in the channel between lane columns 0 and 1, x = 107.82 to 112.81 um
+   * - north, east
+     - none
+     -
+     -
+
+The clock pins stand together at the middle of the band on M4, 0.48 um apart
+(``clk`` at y = 208.428 um), because the root multiplexers sit beside them.
+The exact pin shapes are in the block's abstract (``iris_vpu.lef``). The
+signal pins are two tracks apart, so the core's and the load/store unit's
+wires must arrive at the west edge on M4 and M6 at that pitch.
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ground,
+``VSS``. Its supply pins are the M9 straps, which run the full height of the
+core (y = 1.071 to 415.809 um). The straps stand in groups of five, 2 um wide
+on a 3 um pitch and 14 um across, one group under each column of bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 22 22 20
+
+   * - rail
+     - strap centres of the first group
+     - group pitch
+     - bump rows
+     - bumps
+   * - ``VSS``
+     - x = 7.28 to 19.28 um
+     - 50 um, 9 groups
+     - y = 13.28 + 50k um, 9 rows
+     - 81
+   * - ``VDD``
+     - x = 32.28 to 44.28 um
+     - 50 um, 9 groups
+     - y = 38.28 + 50k um, 8 rows
+     - 72
+
+Each bump is a 16 um pad centred on the middle strap of its group, so every
+bump lands on all five straps of its own rail. ``VDD`` bumps stand 25 um from
+``VSS`` bumps in both directions. The north row of ``VSS`` pads (y = 413.28 um)
+reaches 4.4 um beyond the die's north edge, and the drop analysis moves the
+points of those pads that lie beyond the straps back onto the straps' end.
+Inside the block, M8 straps 2 um wide every 6 um feed M7 straps 0.544 um wide
+every 5.4 um, which cross every lane supply pin (M6).
+
+The static IR drop limit is 3% of the supply per rail, shared as 1% for the top
+(bumps to the lane pins and the top's cells) and 2% for the lane (lane pins to
+its cells). Both modes were analysed at the slow corner at 1.25 times their
+peak power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - mode
+     - rail
+     - top
+     - lane
+     - sum
+   * - func
+     - ``VDD``
+     - 3.85 mV (0.61%)
+     - 6.20 mV (0.98%)
+     - 10.05 mV (1.60%)
+   * - func
+     - ``VSS``
+     - 3.99 mV (0.63%)
+     - 5.40 mV (0.86%)
+     - 9.39 mV (1.49%)
+   * - shift
+     - ``VDD``
+     - 1.21 mV (0.19%)
+     - 1.52 mV (0.24%)
+     - 2.73 mV (0.43%)
+   * - shift
+     - ``VSS``
+     - 1.08 mV (0.17%)
+     - 1.37 mV (0.22%)
+     - 2.45 mV (0.39%)
+
+These figures are from run TR11. The lane's figures were solved on the lane's final layout of
+run LS3 and do not change with the top's grid. The functional peak takes flop
+toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
+toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
+SRAM power is a fixed figure and not a model, so the drop figures are
+estimates. At 1.25 times the functional peak the block draws 302.5 mW, or
+480 mA on each rail, and 66.75 mW in shift (run TR11).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - pin
+     - frequency
+     - use
+   * - ``clk``
+     - 850 MHz
+     - core clock, functional mode
+   * - ``ring_clk``
+     - 200 MHz
+     - configuration ring, asynchronous to ``clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 100 MHz
+     - test clocks of stagger groups 0 to 3
+
+The insertion delay from ``clk`` to any flop of the block, which the core's
+neighbours balance their trees against, must be at most 600 ps in functional
+mode. It was measured on the flat block (the top's netlist with every lane's
+netlist and both levels' extraction) at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure, func at SS
+     - measured
+     - run
+   * - latest arrival at any flop (insertion delay)
+     - 421.5 ps
+     - TR11
+   * - spread of arrivals over all flops (skew)
+     - 34.4 ps
+     - TR11
+   * - latest arrival at any flop at FF
+     - 274.1 ps
+     - TR11
+   * - lane clock pin to the lane's flops, early to late, lane alone
+     - 158.5 to 211.3 ps
+     - TR11
+
+The earliest late arrival at a flop is therefore 387.1 ps after the ``clk``
+edge. The ring node's flops on ``ring_clk`` are not part of these figures, and
+the insertion delay of ``ring_clk`` has not been recorded in a run. The block's
+Liberty views time every arc from the clock pin and carry no source latency,
+so its own tree is included in them.
+
+Port budgets
+------------
+
+Each budget is the time left to the outside of the block, counted from the
+mean clock arrival at the block's registers of that clock domain, not from the
+clock pin. Every minimum delay is 0. Each input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and each output to drive 10 fF. The uncertainty is 35 ps
+for setup and 10 ps for hold, and 5% on-chip variation is applied to cells
+and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 18 18
+
+   * - interface
+     - ports
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - dispatch and completion
+     - ``disp_*``, ``cmpl_*``
+     - 590 ps
+     - 3.0 ns
+     - 3.0 ns
+   * - load/store unit
+     - ``lsu_*``
+     - 470 ps
+     - 3.0 ns
+     - 3.0 ns
+   * - configuration ring, on ``ring_clk``
+     - ``ring_in_*``, ``ring_out_*``
+     - 2.25 ns
+     - 3.0 ns
+     - 3.0 ns
+   * - scan data
+     - ``scan_in``, ``scan_out``
+     - 353 ps
+     - 3.0 ns, own group's clock
+     - 3.0 ns
+   * - core reset
+     - ``rst_n``
+     - one ``clk`` period from the pin
+     - 3.0 ns
+     - 3.0 ns
+   * - ring reset
+     - ``ring_rst_n``
+     - one ``ring_clk`` period from the pin
+     - 3.0 ns
+     - 3.0 ns
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - held at 0
+     - held at 1
+     - ``test_mode`` 1, ``scan_en`` 0
+
+In ``shift`` and ``capture`` every budget is against ``scan_clk0`` except the
+scan ports of groups 1 to 3 in ``shift``, which are against their own group's
+clock. In ``shift`` those budgets count from the clock pin of the group's first
+lane, because those clocks reach no register of the top outside the lanes. The
+resets are asynchronous at the pins and have no hold check in ``func``.
+
+Sign-off timed the top on the lane's views within these budgets in all three
+modes at SS, TT and FF without a failing path (run TS1, and TR11 on the final
+grid). The flat block's worst slack at each interface in ``func``, setup at SS
+and hold at FF, was as follows (``make reports``, run TR11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - interface
+     - direction
+     - budget
+     - setup slack
+     - hold slack
+   * - dispatch
+     - in
+     - 590 ps
+     - +189.2 ps
+     - +7.2 ps
+   * - dispatch
+     - out
+     - 590 ps
+     - +162.1 ps
+     - +83.9 ps
+   * - completion
+     - out
+     - 590 ps
+     - +123.1 ps
+     - +66.7 ps
+   * - load/store
+     - in
+     - 470 ps
+     - +98.8 ps
+     - +4.5 ps
+   * - load/store
+     - out
+     - 470 ps
+     - +81.2 ps
+     - +38.5 ps
+   * - ring
+     - in
+     - 2,250 ps
+     - +2,112.1 ps
+     - +51.9 ps
+   * - ring
+     - out
+     - 2,250 ps
+     - +2,354.0 ps
+     - +110.2 ps
+
+The load data inputs have the least hold margin. A neighbour that drives them
+must hold them at least as long as the budget assumes.
+
+The shipped constraints take each reference point from the
+sign-off command's SDC helper (``at_mean_arrival``), which a timing tool
+without it cannot read.
+
+Resets
+------
+
+Each domain has its own reset pin, asynchronous at the pin, active low, and
+synchronized inside on the domain's own clock. The sequences and the rules for
+transfers around them are given in the Iris-VPU interface, Resets. The chip
+must keep to the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - reset
+     - shortest legal pulse
+     - first transfer after the pin rises
+   * - ``rst_n``
+     - 2 ``clk`` cycles, ``clk`` running
+     - the top leaves reset after the fifth ``clk`` edge, the lanes two edges
+       later. ``lsu_alloc_ready`` and ``lsu_ld_ready`` may then rise.
+       ``disp_ready`` stays low until the ring side has sent its
+       configuration again and the core has applied it.
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` cycles, ``ring_clk`` running
+     - the hop takes beats from the seventh ``ring_clk`` edge, and a beat
+       offered earlier is lost
+   * - ``rst_n`` in test mode
+     - 5 ``scan_clk0`` cycles
+     - the synchronizers are bypassed, and the lanes see the reset two
+       cycles after the top
+
+Every ready and valid output of a domain is low by the fourth rising edge of
+its clock after its reset pin falls. The core and the load/store unit are reset
+by the same ``rst_n`` and must neither offer nor take a transfer at those four
+edges, even for a shorter pulse.
+
+Either reset is passed to the other domain by a handshake, after which the ring
+side sends its whole configuration to the core. ``ring_clk`` must therefore
+run, and the ring must be out of reset, for dispatch to reopen after a core
+reset. A core reset drops every operation in flight without completion and
+keeps the ring registers. A ring reset returns the ring registers to their
+reset values and stops dispatch until the operations in flight have completed
+and the reset configuration has been applied.
+
+Configuration ring
+------------------
+
+The block is one hop of the ring, with one register stage on ``ring_clk``. A
+beat taken on ``ring_in_valid`` and ``ring_in_data`` leaves on
+``ring_out_valid`` and ``ring_out_data`` one ``ring_clk`` cycle later. The
+ring carries 8 bits a beat and has no ready, so every hop must take a beat in
+every cycle. ``ring_in_*`` connects to the previous hop's ``ring_out_*``, and
+all the ring pins, ``ring_clk`` and ``ring_rst_n`` included, are on the south
+edge. The packet format, the hop count in the header and the registers
+(``CONFIG``, ``STATUS``, ``CMPL_LO``, ``CMPL_HI``, ``FLAGS``) are given in the
+Iris-VPU interface, Configuration ring. After every reset the ring side sends
+its configuration to the core by itself, so dispatch opens without a ring
+write. A write to ``CONFIG`` is needed only for a rounding mode other than
+round to nearest even.
+
+Test
+----
+
+Scan is full, with mux-D flops and the clock gates' enable flops included. The
+flops form 40 chains in four stagger groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - scan ports
+     - group
+     - registers
+     - test clock in ``shift``
+   * - ``0`` to ``7``
+     - 0
+     - the top's own
+     - ``scan_clk0``
+   * - ``8+4i`` to ``11+4i``
+     - ``i div 2``
+     - lane ``i`` (``u_lane<i>``)
+     - ``scan_clk<i div 2>``
+
+No chain crosses a lane or a group. Each lane chain holds 1,711 or 1,712
+flops in the lane's final layout (runs LS3 and LS4), and each of the top's
+eight chains 1,532 flops (run TR11).
+
+The test sequence is as follows.
+
+1. Raise ``test_mode`` while ``clk``, ``ring_clk`` and the four test clocks
+   are low, because the root multiplexers switch on it. The reset pins then
+   act without their synchronizers, and every group runs on a test clock.
+2. Change ``scan_en`` and ``scan_in`` only while all four test clocks are low.
+   The scan simulation changes them at 9 ns of each 10 ns period.
+3. Shift with ``scan_en`` high. Group ``g`` shifts on ``scan_clk<g>``, whose
+   rising edge the tester puts at 2.5 ``g`` ns in the period, so that the
+   groups' supply currents do not coincide.
+4. Capture with ``scan_en`` low by one pulse of ``scan_clk0``. Every group
+   then takes ``scan_clk0`` through the functional branches, so paths between
+   groups see only the block's own skew. The other test clocks are not used
+   in capture.
+5. ``scan_out`` is low while ``scan_en`` is low. In ``shift`` the output of a
+   chain of group ``g`` changes after the edge of ``scan_clk<g>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure, flat block
+     - measured
+     - run
+   * - group edges at the flops, smallest spacing (at least 2 ns)
+     - 2,329 ps
+     - TR11
+   * - hold slack in ``shift`` at SS and FF
+     - +11.2 ps, +8.1 ps
+     - TR11
+   * - hold slack in ``capture`` at FF
+     - +5.6 ps
+     - TR11
+
+The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
+of both levels and opens with two comment lines. Each chain then has a line of
+the form
+
+.. code-block:: text
+
+   chain 9 group 0 u_lane0 scan_in[9] scan_out[9] 1712 non-inverting
+
+giving the chain, its group, the partition, its ports, its length and its
+polarity, followed by its flops one to a line, indented, from ``scan_in`` to
+``scan_out``. Lane flops carry their lane's instance name (``u_lane0/...``).
+The scan flops have only an inverting output, so the data inverts at every
+flop, and a chain of odd length delivers at ``scan_out`` the complement of the
+bit shifted in at ``scan_in``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their final layouts into
+``build/views/iris_vpu`` and ``build/views/iris_lane``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``iris_vpu.gds``
+     - layout, with the lanes' layouts merged
+   * - ``iris_vpu.lef``
+     - abstract: outline, pins and blockages
+   * - ``iris_vpu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, one corner each, from the extracted layout
+   * - ``iris_vpu.v``
+     - netlist, the lanes as instances of ``iris_lane``
+   * - ``iris_vpu.spef``
+     - extraction of the top's own wires
+   * - ``iris_vpu_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode
+   * - ``iris_vpu_scan_chains.txt``
+     - chain map of the whole block
+
+The lane's folder holds the same views of ``iris_lane``, which the top's
+netlist and extraction need for flat analysis. ``make reports`` writes the
+timing of each level and of the flat block in every mode at SS and FF, and the
+drop of both levels, into ``build/reports``, with a short summary.
+
+The SRAM (``fakeram_256x64``) has a typical view only. It is timed with 10%
+on-chip variation instead of 5%, and every arc or path through an SRAM, in the
+lane's views and in the top's, is an estimate. The top's timing views and its
+sign-off rest on the lane's views, and the flat figures rest on the lane's
+netlist and extraction. The drop figures rest on the SRAMs' fixed power.
+
+Open items
+----------
+
+The sign-off's pending list holds no item. The block's whole sign-off on the final
+layouts of both levels is recorded in the Runs. The top's own logic is far
+above its planned size, as the Iris-VPU design review records (R15).
