@@ -556,3 +556,6 @@ signoff: signoff-levels
 
 # hand-off reports
 include reports.mk
+
+# checks of the hand-off views
+include views.mk
