@@ -478,7 +478,13 @@ Hand-off views
      - chain map of the whole block
 
 The lane's folder holds the same views of ``iris_lane``, which the top's
-netlist and extraction need for flat analysis. ``make reports`` writes the
+netlist and extraction need for flat analysis. ``make views-check`` checks each view
+once as integration would use it: the top timed on the lane's Liberty agrees
+with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
+every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
+pins match the routed layouts, and the chain map matches both netlists and
+the shift simulation. On the views of run TR11 the largest difference was
+-5.6 ps, on the reset and crossing paths with a maximum delay. ``make reports`` writes the
 timing of each level and of the flat block in every mode at SS and FF, and the
 drop of both levels, into ``build/reports``, with a short summary.
 

@@ -47,6 +47,7 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make scan-sim` | the shift simulation through all 40 chains |
 | `make flat-timing`, `make clock-check`, `make slvt-share` | timing, clock figures and SLVT share across the hierarchy |
 | `make ir-drop`, `make utilization` | static drop at 1.25 times each mode's peak with both levels added, and each level's outline and utilization |
+| `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
 | `make reports` | timing of each level and of the flat block in every mode at SS and FF, and the drop, with a summary, in `build/reports/` |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
 | `make top-back-pictures` | pictures of the routed top and of its supply mesh |
