@@ -11,7 +11,8 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-The block is not signed off. The open items are listed at the end.
+Both levels passed the whole sign-off in every mode from one clean build (run
+CR1). What remains open is listed at the end.
 
 Outline and pins
 ----------------
@@ -497,6 +498,8 @@ netlist and extraction. The drop figures rest on the SRAMs' fixed power.
 Open items
 ----------
 
-The sign-off's pending list holds no item. The block's whole sign-off on the final
-layouts of both levels is recorded in the Runs. The top's own logic is far
-above its planned size, as the Iris-VPU design review records (R15).
+The sign-off's pending list holds no item. The top's own logic is far above
+its planned size, as the Iris-VPU design review records (R15), and two mutants
+survive that no port-level test can see (an inverted clock at one load-buffer
+slot's clock gate, and the column-2 test clock select, which only shift
+shows). No release run has been made.
