@@ -13,8 +13,11 @@ The top's back end ran again from the floorplan (``make top-back-gds``,
 A first build with one stripe per strap offset kept only three straps of each
 group: straps of one net from separate stripes closer than 3 um were dropped
 without a message, and the drop check's point test found the bump points that
-had lost their strap. One stripe per group with the net named five times
-keeps all five.
+had lost their strap::
+
+   Error: ir_drop.tcl, 245 bump point (35.280, 30.280) lies on no M9 wire of VDD
+
+One stripe per group with the net named five times keeps all five.
 
 The floorplan check, first on the placed top of TR10 and then on this one::
 
