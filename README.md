@@ -39,7 +39,7 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone took 35 minutes on a loaded machine (69 minutes one part after another before) |
+| `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit 7453756 took 16 minutes on an otherwise idle machine (35 minutes beside other runs; 69 minutes one part after another before) |
 | `make model` | the protocol models, outside CI |
 | `make -j 2 signoff` | every level to GDS, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed) and the project's checks on the final layouts, outside CI |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, constraints and chain maps |
