@@ -97,3 +97,16 @@ The four-state reset check is not part of ``make signoff``; it runs in CI
 (``make xcheck``) and passed in the CI trial of commit d307b47, whose RTL is
 that of this run. ``make reports`` and ``make views-check`` ran on the
 bit-identical layouts of the working folder (TR11), not inside this run.
+
+``make reports`` and ``make reports-selftest`` then passed at commit 79a2b09
+on the same layouts in the working folder::
+
+   level      func SS        func FF        shift SS         shift FF         capture SS       capture FF
+   iris_lane  +42.7 / +28.6  +144.4 / +8.1  +6694.6 / +28.6  +6824.0 / +8.1   +6748.7 / +28.6  +6850.4 / +8.1
+   iris_vpu   +79.1 / +29.8  +363.3 / +6.4  +1461.2 / +11.2  +1911.9 / +10.2  +5902.1 / +11.2  +6426.4 / +10.2
+   flat       +46.7 / +25.3  +346.7 / +4.5  +1461.8 / +11.2  +1912.2 / +8.1   +5833.4 / +11.2  +6384.9 / +5.6
+   Every timed path, port budget, clock figure and drop is within its limit.
+
+These are the router's own figures, setup WNS and hold WNS in ps, and differ
+slightly from sign-off's (the lane's setup reads +42.7 here and +44.0 in
+sign-off).
