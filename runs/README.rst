@@ -44,4 +44,5 @@ TR11       7558350  iris_vpu  GDS, checks      +93    0        +8.0   --       -
 M3         d307b47  iris_lane mutants          --     --       --     --       --        --       --     drain bound: 29 of 30, 20 of 20
 TS3        428501e  iris_vpu  gatesim          --     --       --     --       --        --       --     24 of 24 runs from random starts
 CR1        0c0b2d7  both      sign-off         +93    0        +8.0   0        0         --       --     clean make signoff: SIGNOFF PASS at both levels
+LS5        79a2b09  iris_lane release          +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS with --release
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====

@@ -58,6 +58,6 @@ The installed command `signoff` is the project's sign-off, and only its verdict 
 
 ## Status
 
-Both levels are signed off: one `make -j 2 signoff` from a clean checkout (run CR1) gave SIGNOFF PASS at `iris_lane` and at `iris_vpu` in every mode, and the scan shift simulation of all 40 chains, flat timing, the clock check, the drop check, SLVT share and utilization passed on its layouts. `signoff/pending` holds no item. Two requirements are still missed and are written down: the top's own logic is far above its planned size (design review, R15), and two mutants survive that no port-level test can see, one of them at both levels (`runs/M3.rst`). No release has been made, since the release run (`signoff run --release`) has not been made at either level.
+Both levels are signed off: one `make -j 2 signoff` from a clean checkout (run CR1) gave SIGNOFF PASS at `iris_lane` and at `iris_vpu` in every mode, and the scan shift simulation of all 40 chains, flat timing, the clock check, the drop check, SLVT share and utilization passed on its layouts. `signoff/pending` holds no item. Two requirements are still missed and are written down: the top's own logic is far above its planned size (design review, R15), and two mutants survive that no port-level test can see, one of them at both levels (`runs/M3.rst`). The lane's release run (`signoff run --release`) passed on the same layout (run LS5); the top's has not been made, so no release has been declared.
 
 The RTL is frozen at commit 1c85c84. A later change to `rtl/` needs a reason from a sign-off or project report, a review item or a failing test, named in its commit message. The one change since, commit 428501e, guards the lanes' assertions after the failing gate-level runs TS1 and TS2, and leaves both netlists as they were.
