@@ -502,4 +502,5 @@ The sign-off's pending list holds no item. The top's own logic is far above
 its planned size, as the Iris-VPU design review records (R15), and two mutants
 survive that no port-level test can see (an inverted clock at one load-buffer
 slot's clock gate, and the column-2 test clock select, which only shift
-shows). No release run has been made.
+shows). The lane passed its release run (LS5); the top's release run has
+not been made.
