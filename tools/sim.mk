@@ -88,7 +88,7 @@ scan-sim-selftest:
 	@if $(call scan_run,$(SCAN_BUILD)/scan.f,$(SCAN_BUILD)/bad_length_chains.txt,$(SCAN_BUILD)/bad_length.log); then \
 	  echo "scan-sim-selftest: a wrong chain length went unnoticed"; exit 1; fi
 	@grep -m1 "scan_out [01] after .* expected" $(SCAN_BUILD)/bad_length.log
-	@tclsh tests/scan/break_chain.tcl $(SCAN_LANE_NETLIST) $(SCAN_LANE_MAP) 2 100 $(SCAN_BUILD)/open_input_lane.v
+	@tclsh tests/cases/break_chain.tcl $(SCAN_LANE_NETLIST) $(SCAN_LANE_MAP) 2 100 $(SCAN_BUILD)/open_input_lane.v
 	@$(call scan_list,$(SCAN_BUILD)/open_input_lane.v,$(SCAN_BUILD)/open_input.f)
 	@if $(call scan_run,$(SCAN_BUILD)/open_input.f,$(SCAN_LANE_MAP),$(SCAN_BUILD)/open_input.log); then \
 	  echo "scan-sim-selftest: an open scan input went unnoticed"; exit 1; fi
