@@ -40,3 +40,9 @@ define equivalence
 	cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
 	tail -3 $(1)/run.log
 endef
+
+# $(call view_header,FILE,LINE): a hand-off view with the router's own first line replaced by LINE
+# The line names the tool and its build, which would differ between machines with the same layout.
+define view_header
+	sed -i -e '1i $(2)' -e '1{/^\(#\|\/\*\) generated-by: $(PNR) /d}' $(1)
+endef
