@@ -9,6 +9,7 @@ LANE_CONFIG ?= flow/iris_lane/config.mk
 LANE_RESULTS = $(LANE_BUILD)/flow/results/asap7/iris_lane/base
 LANE_REPORTS = $(LANE_BUILD)/flow/reports/asap7/iris_lane/base
 LANE_DEF ?= $(LANE_RESULTS)/3_place.def
+VIEWS ?= build/views
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check-floorplan lane-check-sdc lane-early lane-equiv lane-picture lane-ci top-synth FORCE
 
@@ -17,6 +18,13 @@ LANE_DEF ?= $(LANE_RESULTS)/3_place.def
 define hash_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call hash_files,FILES): the same for files that the target reads but never builds
+define hash_files
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new 2>&1 || true
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -126,7 +134,10 @@ lane-gds: $(LANE_RESULTS)/6_final.gds
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 LANE_FINAL_VIEWS = ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef SDC=$(LANE_ABSTRACT)/iris_lane_views.sdc OUT_DIR=$(LANE_ABSTRACT)
 
-$(LANE_ABSTRACT)/iris_lane.lef: $(LANE_RESULTS)/6_final.def constraints/iris_lane_func.sdc flow/iris_lane/final_views.tcl
+$(LANE_BUILD)/abstract.inputs: $(LANE_RESULTS)/6_final.def constraints/iris_lane_func.sdc flow/iris_lane/final_views.tcl FORCE
+	$(hash_inputs)
+
+$(LANE_ABSTRACT)/iris_lane.lef: $(LANE_BUILD)/abstract.inputs
 	mkdir -p $(@D)
 	grep -v -e set_driving_cell -e set_case_analysis constraints/iris_lane_func.sdc > $(@D)/iris_lane_views.sdc
 	$(call layout_script,flow/iris_lane/final_views.tcl,$(@D)/views_SS.log,CORNER=SS $(LANE_FINAL_VIEWS) LEF=$@)
@@ -140,10 +151,13 @@ lane-abstract: $(LANE_ABSTRACT)/iris_lane.lef
 # the whole sign-off of the final lane
 # Its runs only judge, so their thread count is free of the flow's, which is pinned for repeatable
 # layouts.
+# RELEASE=1 applies the release bars, under which nothing may be open. Each run compares the
+# committed views with those just built, so the views are made first.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_OPTIONS = $(if $(RELEASE),--release)
 
-lane-signoff: $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds
-	signoff run -j $(SIGNOFF_THREADS) signoff/iris_lane.toml
+lane-signoff: $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(VIEWS)/iris_lane/iris_lane.gds
+	signoff run -j $(SIGNOFF_THREADS) signoff/iris_lane.toml $(SIGNOFF_OPTIONS)
 
 .PHONY: lane-cts lane-grt lane-route lane-final lane-gds lane-abstract lane-signoff
 
@@ -277,8 +291,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
 top-gds: $(TOP_RESULTS)/6_final.gds
 
 # the whole sign-off of the final top
-top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run -j $(SIGNOFF_THREADS) signoff/iris_vpu.toml -D build=$(TOP_BUILD)
+top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(VIEWS)/iris_vpu/iris_vpu.gds
+	signoff run -j $(SIGNOFF_THREADS) signoff/iris_vpu.toml -D build=$(TOP_BUILD) $(SIGNOFF_OPTIONS)
 
 # the top's back end on the lane's final views
 # It runs from synthesis on in a build folder of its own, so that CI keeps the placed views. The
@@ -287,9 +301,12 @@ top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 TOP_FINAL_BUILD ?= build/iris_vpu_final
 TOP_FINAL_VIEWS = $(abspath $(TOP_FINAL_BUILD))/lane_views
 
-$(TOP_FINAL_BUILD)/lane_views.copied: $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib)
+$(TOP_FINAL_BUILD)/lane_views.inputs: $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) FORCE
+	$(hash_inputs)
+
+$(TOP_FINAL_BUILD)/lane_views.copied: $(TOP_FINAL_BUILD)/lane_views.inputs
 	mkdir -p $(TOP_FINAL_VIEWS)
-	cp $(LANE_ABSTRACT)/iris_lane.lef $^ $(TOP_FINAL_VIEWS)
+	cp $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) $(TOP_FINAL_VIEWS)
 	touch $@
 
 top-final-views: $(TOP_FINAL_BUILD)/lane_views.copied
@@ -310,21 +327,62 @@ drc-windows:
 
 # hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
 # constraints and chain map
-VIEWS ?= build/views
+# Each level's views are written again when the content of a source changes, and each folder keeps
+# the hashes of the sources it was written from (sources.sha256).
 TOP_FINAL_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
 TOP_VIEW_FILES = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
   SDC=$(@D)/iris_vpu_views.sdc LANE_VIEWS=$(TOP_FINAL_VIEWS) OUT_DIR=$(@D)
+VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/view_sdc.py
+LANE_VIEW_SOURCES = $(addprefix $(LANE_RESULTS)/6_final.,gds odb v spef) $(LANE_RESULTS)/scan_chains.txt \
+  $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) \
+  $(addprefix constraints/iris_lane_,func.sdc shift.sdc capture.sdc) $(VIEW_SDC_INPUTS)
+TOP_VIEW_SOURCES = $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds odb v spef) $(TOP_FINAL_RESULTS)/scan_chains.txt \
+  $(LANE_RESULTS)/scan_chains.txt $(addprefix $(TOP_FINAL_VIEWS)/iris_lane_,SS.lib TT.lib FF.lib) \
+  $(addprefix constraints/iris_vpu_,func.sdc shift.sdc capture.sdc) flow/iris_vpu/final_views.tcl flow/chain_map.py \
+  $(VIEW_SDC_INPUTS)
 
-$(VIEWS)/iris_lane/iris_lane.gds: $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/iris_lane.lef
+# $(call view_sdc,LEVEL,MODE,ODB,SPEF,LANE_VIEWS): the mode's constraints as plain SDC for the view
+# Each mean clock arrival is written out as the register clock pin that the helper picks on the final
+# layout with SS and FF loaded together, so that one pin serves both corners.
+define view_sdc
+	$(call layout_script,flow/view_sdc.tcl,$(@D)/$(1)_$(2)_sdc.log,SDC=constraints/$(1)_$(2).sdc ODB=$(3) SPEF=$(4) \
+	  $(if $(5),LANE_VIEWS=$(5)) REFERENCES=$(@D)/$(1)_$(2).references)
+	python3 flow/view_sdc.py constraints/$(1)_$(2).sdc $(@D)/$(1)_$(2).references -o $(@D)/$(1)_$(2).sdc
+	rm $(@D)/$(1)_$(2).references
+endef
+
+# $(call view_sdcs,LEVEL,ODB,SPEF,LANE_VIEWS): every mode's
+define view_sdcs
+	$(foreach mode,func shift capture,
+	$(call view_sdc,$(1),$(mode),$(2),$(3),$(4)))
+endef
+
+# $(call view_headers,LEVEL,GENERATOR,NAME): the abstract and timing views named with their generator
+define view_headers
+	$(call view_header,$(@D)/$(1).lef,# written by $(2) from the final $(3) (make views))
+	$(foreach corner,SS TT FF,
+	$(call view_header,$(@D)/$(1)_$(corner).lib,/* written by $(2) from the final $(3) and its extraction at $(corner) (make views) */))
+endef
+
+$(VIEWS)/iris_lane.inputs: $(LANE_VIEW_SOURCES) FORCE
+	$(hash_inputs)
+
+$(VIEWS)/iris_vpu.inputs: $(TOP_VIEW_SOURCES) FORCE
+	$(hash_inputs)
+
+$(VIEWS)/iris_lane/iris_lane.gds: $(VIEWS)/iris_lane.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(LANE_RESULTS)/6_final.gds $@
 	cp $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) $(@D)
 	cp $(LANE_RESULTS)/6_final.v $(@D)/iris_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(@D)/iris_lane.spef
 	cp $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_lane_scan_chains.txt
-	cp constraints/iris_lane_func.sdc constraints/iris_lane_shift.sdc constraints/iris_lane_capture.sdc $(@D)
+	$(call view_sdcs,iris_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef)
+	$(call view_headers,iris_lane,flow/iris_lane/final_views.tcl,lane)
+	sed -i '1i # written by flow/iris_lane/place_scan_chains.tcl at placement (make views)' $(@D)/iris_lane_scan_chains.txt
+	cp $< $(@D)/sources.sha256
 
-$(VIEWS)/iris_vpu/iris_vpu.gds: $(TOP_FINAL_RESULTS)/6_final.gds flow/iris_vpu/final_views.tcl constraints/iris_vpu_func.sdc
+$(VIEWS)/iris_vpu/iris_vpu.gds: $(VIEWS)/iris_vpu.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
 	grep -v -e set_driving_cell -e set_case_analysis constraints/iris_vpu_func.sdc > $(@D)/iris_vpu_views.sdc
 	$(call layout_script,flow/iris_vpu/final_views.tcl,$(@D)/views_SS.log,CORNER=SS $(TOP_VIEW_FILES) LEF=$(@D)/iris_vpu.lef)
@@ -334,13 +392,27 @@ $(VIEWS)/iris_vpu/iris_vpu.gds: $(TOP_FINAL_RESULTS)/6_final.gds flow/iris_vpu/f
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/iris_vpu.v
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/iris_vpu.spef
 	python3 flow/chain_map.py $(TOP_FINAL_RESULTS)/scan_chains.txt $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_vpu_scan_chains.txt
-	cp constraints/iris_vpu_func.sdc constraints/iris_vpu_shift.sdc constraints/iris_vpu_capture.sdc $(@D)
-	cp $< $@
+	$(call view_sdcs,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_FINAL_RESULTS)/6_final.spef,$(TOP_FINAL_VIEWS))
+	$(call view_headers,iris_vpu,flow/iris_vpu/final_views.tcl,top)
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
+	cp $< $(@D)/sources.sha256
 
 views: $(VIEWS)/iris_lane/iris_lane.gds $(VIEWS)/iris_vpu/iris_vpu.gds
 	ls -l $(VIEWS)/iris_lane $(VIEWS)/iris_vpu
 
-.PHONY: views
+# the small views kept in the repository, which sign-off compares with the ones just built
+# Netlists, extraction and GDS stay build products.
+COMMITTED_VIEWS = views
+COMMITTED_VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(level)/$(level).lef \
+  $(foreach corner,SS TT FF,$(level)/$(level)_$(corner).lib) \
+  $(foreach mode,func shift capture,$(level)/$(level)_$(mode).sdc) $(level)/$(level)_scan_chains.txt)
+
+views-commit: views
+	mkdir -p $(COMMITTED_VIEWS)/iris_lane $(COMMITTED_VIEWS)/iris_vpu
+	cd $(VIEWS) && cp --parents $(COMMITTED_VIEW_FILES) $(abspath $(COMMITTED_VIEWS))
+	git status --short $(COMMITTED_VIEWS)
+
+.PHONY: views views-commit
 
 # the test command: sources, bench and mutants at both levels, the four-state reset check, both levels
 # through placement and the scan simulation on the placed netlists
@@ -489,6 +561,7 @@ ir-drop:
 	rm -rf $(IR_DIR)/*.rows* $(IR_DIR)/work
 	mkdir -p $(IR_DIR)
 	python3 checks/ir_drop.py sources signoff/iris_vpu.toml -o $(IR_DIR)/bumps
+	sha256sum $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb > $(IR_DIR)/layouts.sha256
 	$(ir_sessions)
 	python3 checks/ir_drop.py sum $(foreach session,$(IR_SESSIONS),$(IR_DIR)/$(session).rows)
 

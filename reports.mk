@@ -32,14 +32,25 @@ define report_flat_sessions
 	$(call flat_session,checks/timing_report.tcl,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
 endef
 
-reports: TOP_BUILD = $(REPORT_TOP_BUILD)
-reports: FLAT_STAGE = final
-reports: FLAT_DIR = $(REPORTS)/flat
-reports:
-	rm -rf $(addprefix $(REPORTS)/,iris_lane iris_vpu flat ir ir.rpt ir.tsv summary.txt)
+# The reports are made again when the content of a layout, view, constraint or script they read
+# changes, and not otherwise.
+REPORT_INPUTS = $(foreach results,$(LANE_RESULTS) $(REPORT_TOP_RESULTS),$(addprefix $(results)/6_final.,odb v spef)) \
+  $(foreach corner,SS FF,$(REPORT_LANE_VIEWS)/iris_lane_$(corner).lib) $(wildcard constraints/*.sdc) \
+  checks/timing_report.tcl checks/reports.py checks/content.py checks/flat_design.tcl checks/ir_drop.tcl checks/ir_drop.py \
+  $(IR_ACTIVITY) signoff/iris_vpu.toml flow/iris_vpu/bump_map.py reports.mk
+
+$(REPORTS).inputs: FORCE
+	$(call hash_files,$(REPORT_INPUTS))
+
+$(REPORTS)/passed: TOP_BUILD = $(REPORT_TOP_BUILD)
+$(REPORTS)/passed: FLAT_STAGE = final
+$(REPORTS)/passed: FLAT_DIR = $(REPORTS)/flat
+$(REPORTS)/passed: $(REPORTS).inputs
+	rm -rf $(addprefix $(REPORTS)/,iris_lane iris_vpu flat ir ir.rpt ir.tsv summary.txt passed)
 	mkdir -p $(addprefix $(REPORTS)/,iris_lane iris_vpu flat ir)
 	python3 checks/reports.py inputs --level iris_lane $(LANE_RESULTS) --level iris_vpu $(REPORT_TOP_RESULTS) \
-	  $(foreach corner,SS FF,--view $(REPORT_LANE_VIEWS)/iris_lane_$(corner).lib) --view-after $(LANE_RESULTS)/6_final.odb
+	  --stamp $(LANE_BUILD)/final.inputs --stamp $(REPORT_TOP_BUILD)/final.inputs --stamp $(LANE_BUILD)/abstract.inputs \
+	  $(foreach corner,SS FF,--view $(REPORT_LANE_VIEWS)/iris_lane_$(corner).lib=$(LANE_ABSTRACT)/iris_lane_$(corner).lib)
 	$(report_level_sessions)
 	$(report_flat_sessions)
 	-$(MAKE) --no-print-directory ir-drop IR_DIR=$(REPORTS)/ir TOP_BUILD=$(REPORT_TOP_BUILD) > $(REPORTS)/ir/ir-drop.log 2>&1
@@ -48,11 +59,15 @@ reports:
 	  -o $(REPORTS)/ir.rpt
 	python3 checks/reports.py summary $(REPORTS) --ir $(REPORTS)/ir.tsv $(addprefix --layout ,$(REPORT_LAYOUTS)) \
 	  -o $(REPORTS)/summary.txt
+	touch $@
+
+reports: $(REPORTS)/passed
+	@echo "reports: $(REPORTS)/summary.txt passed"
 
 .PHONY: reports
 
 # the reports must fail on each bad input below: a missing extraction, an unparsed row, an empty
-# section, a report without whole paths, drop rows older than the layouts and a level that is
+# section, a report without whole paths, drop rows solved on other layouts and a level that is
 # being rebuilt
 # Each case changes one thing in a copy of the measured tables, and the copy as measured must pass.
 REPORT_SELFTEST = $(REPORTS)/selftest
@@ -73,7 +88,7 @@ define report_copy
 endef
 
 reports-selftest:
-	@test -s $(REPORTS)/summary.txt || { echo "reports-selftest: $(REPORTS)/summary.txt is missing, run reports first"; exit 1; }
+	@test -e $(REPORTS)/passed || { echo "reports-selftest: $(REPORTS)/passed is missing, run reports first"; exit 1; }
 	rm -rf $(REPORT_SELFTEST) && mkdir -p $(REPORT_SELFTEST)
 	$(call report_copy,good)
 	$(call report_summary,$(REPORT_SELFTEST)/good) > $(REPORT_SELFTEST)/good.log || { \
@@ -100,16 +115,18 @@ reports-selftest:
 	$(call report_must_fail,no_paths,$(call report_summary,$(REPORT_SELFTEST)/no_paths),no whole path in .*iris_lane/capture_FF.rpt)
 
 	mkdir -p $(REPORT_SELFTEST)/stale_ir
-	cp -r $(REPORTS)/ir/*.rows $(REPORTS)/ir/bumps $(REPORT_SELFTEST)/stale_ir
-	touch -d '2000-01-01' $(REPORT_SELFTEST)/stale_ir/top_func.rows
+	cp -r $(REPORTS)/ir/*.rows $(REPORTS)/ir/bumps $(REPORTS)/ir/layouts.sha256 $(REPORT_SELFTEST)/stale_ir
+	awk 'NR == 2 { $$1 = sprintf("%064d", 0) } { print }' $(REPORTS)/ir/layouts.sha256 > $(REPORT_SELFTEST)/stale_ir/layouts.sha256
 	$(call report_must_fail,stale_ir,python3 checks/reports.py ir $(REPORT_SELFTEST)/stale_ir \
 	  --bumps $(REPORT_SELFTEST)/stale_ir/bumps --bump-config signoff/iris_vpu.toml --bump-generator flow/iris_vpu/bump_map.py \
-	  --activity $(IR_ACTIVITY) $(addprefix --layout ,$(REPORT_LAYOUTS)) -o $(REPORT_SELFTEST)/stale_ir.rpt,top_func.rows .* is older than the final layouts)
+	  --activity $(IR_ACTIVITY) $(addprefix --layout ,$(REPORT_LAYOUTS)) -o $(REPORT_SELFTEST)/stale_ir.rpt,solved on another .*iris_vpu.*6_final.odb)
 
 	mkdir -p $(REPORT_SELFTEST)/rebuilding
-	for file in 6_final.odb 6_final.v 6_final.spef 5_1_grt.odb; do echo layout > $(REPORT_SELFTEST)/rebuilding/$$file; done
-	touch -d '2000-01-01' $(addprefix $(REPORT_SELFTEST)/rebuilding/6_final.,odb v spef)
-	$(call report_must_fail,rebuilding,python3 checks/reports.py inputs --level iris_vpu $(REPORT_SELFTEST)/rebuilding,6_final.spef .* so the level is being rebuilt)
+	for file in 6_final.odb 6_final.v 6_final.spef 5_route.odb; do echo layout > $(REPORT_SELFTEST)/rebuilding/$$file; done
+	cd $(REPORT_SELFTEST)/rebuilding && sha256sum 5_route.odb > final.inputs
+	echo rerouted >> $(REPORT_SELFTEST)/rebuilding/5_route.odb
+	$(call report_must_fail,rebuilding,sh -c 'cd $(REPORT_SELFTEST)/rebuilding && python3 $(abspath checks/reports.py) inputs \
+	  --level iris_vpu . --stamp final.inputs',5_route.odb has changed since final.inputs .* being rebuilt)
 	@echo "reports-selftest: pass (the measured reports passed, and the reports failed on all six)"
 
 .PHONY: reports-selftest

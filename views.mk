@@ -5,22 +5,25 @@ VIEWS_CHECK ?= build/views_check
 VIEW_LANE = $(VIEWS)/iris_lane
 VIEW_TOP = $(VIEWS)/iris_vpu
 
-# The top on the lane's views must agree with flat timing within 6 ps. Hold inside a block has
-# been seen 4 to 6 ps worse in flat timing than in the block alone, which no view can show, so a
-# larger difference means that a view is stale or wrong.
+# The top on the lane's views must agree with flat timing within 6 ps. Both sessions read the view
+# SDC, so both count each budget from the same register, and what remains comes from the lane's
+# model arcs (0.7 ps on the TR11 views).
 VIEW_TOLERANCE_PS ?= 6
 
-VIEW_CHECKS = fresh timing liberty_top liberty_lane lef_lane lef_top chains scan
+VIEW_CHECKS = fresh timing sdc liberty_top liberty_lane lef_lane lef_top chains scan
 VIEW_ESTIMATES = timing liberty_top liberty_lane
 
-# each view against the file it was written or copied from
-VIEW_SOURCES = $(VIEW_LANE)/iris_lane.lef:$(LANE_RESULTS)/6_final.odb \
-  $(foreach corner,SS TT FF,$(VIEW_LANE)/iris_lane_$(corner).lib:$(LANE_RESULTS)/6_final.odb) \
-  $(VIEW_LANE)/iris_lane.v:$(LANE_RESULTS)/6_final.v $(VIEW_LANE)/iris_lane.spef:$(LANE_RESULTS)/6_final.spef \
-  $(VIEW_TOP)/iris_vpu.lef:$(TOP_FINAL_RESULTS)/6_final.odb \
-  $(foreach corner,SS TT FF,$(VIEW_TOP)/iris_vpu_$(corner).lib:$(TOP_FINAL_RESULTS)/6_final.odb) \
-  $(VIEW_TOP)/iris_vpu.v:$(TOP_FINAL_RESULTS)/6_final.v $(VIEW_TOP)/iris_vpu.spef:$(TOP_FINAL_RESULTS)/6_final.spef \
-  $(VIEW_TOP)/iris_vpu_scan_chains.txt:$(TOP_FINAL_RESULTS)/scan_chains.txt
+# every view that the checks read, and the hashes of the sources each level's views were written from
+VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(addprefix $(VIEWS)/$(level)/$(level),.lef .v .spef \
+  $(foreach corner,SS TT FF,_$(corner).lib) $(foreach mode,func shift capture,_$(mode).sdc) _scan_chains.txt))
+VIEW_MANIFESTS = $(VIEW_LANE)/sources.sha256 $(VIEW_TOP)/sources.sha256
+
+# The checks run again when the content of a view, of a source of the views or of a check changes,
+# and not otherwise.
+VIEW_CHECK_INPUTS = $(VIEW_FILES) $(VIEW_MANIFESTS) $(LANE_VIEW_SOURCES) $(TOP_VIEW_SOURCES) $(LANE_RESULTS)/6_final.odb \
+  views.mk checks/view_timing.tcl checks/view_pins.tcl checks/view_sdc_timing.tcl checks/views_check.py checks/content.py \
+  $(wildcard constraints/*.sdc) \
+  tools/sim.mk tests/scan/iris_vpu_scan_tb.sv
 
 # $(call view_timing,SETUP,CORNER,LANE_LIB,ROWS): worst slack of the top on the lane's view, or flat
 define view_timing
@@ -48,15 +51,51 @@ view_scan_sim = $(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(1)/scan SCAN_
   SCAN_LANE_NETLIST=$(VIEW_LANE)/iris_lane.v SCAN_TOP_NETLIST=$(VIEW_TOP)/iris_vpu.v \
   SCAN_TOP_MAP=$(1)/top_chains.txt SCAN_LANE_MAP=$(1)/lane_chains.txt > $(1)/scan_sim.log 2>&1
 
-views-check:
+# each mode's view SDC against the project's constraints, port by port, at SS and FF
+# The view is timed one corner a session without the helper. The project's constraints are timed
+# with both corners loaded, as the view's pins were picked, and both then time the same pins, so
+# they must agree to 0.01 ps, ten times the rounding of the written slacks. Another pin moved some
+# slacks by as little as 0.04 ps, so the limit must stay below that.
+# The project's constraints are also timed one corner a session, as sign-off loads them, where the
+# helper can pick another pin at each corner. That difference is reported without a limit.
+VIEW_SDC_TOLERANCE_PS ?= 0.01
+VIEW_SDC_MODES = func shift capture
+VIEW_SDC_RUNS = $(foreach level,iris_lane iris_vpu,$(foreach mode,$(VIEW_SDC_MODES), \
+  $(level).$(mode).view.SS $(level).$(mode).view.FF $(level).$(mode).project.SS-FF \
+  $(level).$(mode).signoff.SS $(level).$(mode).signoff.FF))
+VIEW_SDC_ROWS = $(addprefix $(VIEWS_CHECK)/sdc/,$(addsuffix .rows,$(VIEW_SDC_RUNS)))
+VIEW_SDC_FILES = $(foreach level,iris_lane iris_vpu,$(foreach mode,$(VIEW_SDC_MODES),$(VIEWS)/$(level)/$(level)_$(mode).sdc))
+view_sdc_layout.iris_lane = ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef
+view_sdc_layout.iris_vpu = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef LANE_VIEWS=$(VIEW_LANE)
+
+# a run's name is LEVEL.MODE.CONSTRAINTS.CORNERS, with the corners joined by a dash
+view_sdc_run = $(word $(1),$(subst ., ,$*))
+$(VIEWS_CHECK)/sdc/%.rows:
+	@mkdir -p $(@D)
+	$(call layout_script,checks/view_sdc_timing.tcl,$(basename $@).log,LEVEL=$(call view_sdc_run,1) MODE=$(call view_sdc_run,2) \
+	  CONSTRAINTS=$(call view_sdc_run,3) CORNERS="$(subst -, ,$(call view_sdc_run,4))" $(view_sdc_layout.$(call view_sdc_run,1)) \
+	  SDC=$(if $(filter view,$(call view_sdc_run,3)),$(VIEWS)/$(call view_sdc_run,1),constraints)/$(call view_sdc_run,1)_$(call view_sdc_run,2).sdc ROWS=$@)
+
+# $(call view_sdc_check,ROWS,SDC_FILES,RESULT)
+view_sdc_check = python3 checks/views_check.py sdc $(1) $(addprefix --sdc ,$(2)) --corner SS --corner FF \
+  --tolerance $(VIEW_SDC_TOLERANCE_PS) -o $(3)
+
+$(VIEWS_CHECK).inputs: FORCE
+	$(call hash_files,$(VIEW_CHECK_INPUTS))
+
+$(VIEWS_CHECK)/passed: $(VIEWS_CHECK).inputs
 	rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
-	-python3 checks/views_check.py fresh $(VIEW_SOURCES) -o $(VIEWS_CHECK)/fresh.result
+	-python3 checks/views_check.py fresh $(addprefix --manifest ,$(VIEW_MANIFESTS)) $(addprefix --view ,$(VIEW_FILES)) \
+	  -o $(VIEWS_CHECK)/fresh.result
 
 	$(call view_timing,views,SS,$(VIEW_LANE)/iris_lane_SS.lib,$(VIEWS_CHECK)/timing_views_SS.rows)
 	$(call view_timing,views,FF,$(VIEW_LANE)/iris_lane_FF.lib,$(VIEWS_CHECK)/timing_views_FF.rows)
 	$(call view_timing,flat,SS,,$(VIEWS_CHECK)/timing_flat_SS.rows)
 	$(call view_timing,flat,FF,,$(VIEWS_CHECK)/timing_flat_FF.rows)
 	-python3 checks/views_check.py timing $(VIEW_TIMING_ROWS) --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEWS_CHECK)/timing.result
+
+	-$(MAKE) --no-print-directory -k -j 4 THREADS=1 $(VIEW_SDC_ROWS)
+	-$(call view_sdc_check,$(VIEW_SDC_ROWS),$(VIEW_SDC_FILES),$(VIEWS_CHECK)/sdc.result)
 
 	-$(call view_liberty,iris_vpu,$(VIEW_TOP)/iris_vpu_FF.lib,$(VIEWS_CHECK)/liberty_top.result,clk ring_clk)
 	-$(call view_liberty,iris_lane,$(VIEW_LANE)/iris_lane_FF.lib,$(VIEWS_CHECK)/liberty_lane.result,clk)
@@ -72,10 +111,15 @@ views-check:
 	  -o $(VIEWS_CHECK)/scan.result
 
 	python3 checks/views_check.py summary $(foreach check,$(VIEW_CHECKS),$(VIEWS_CHECK)/$(check).result) \
-	  $(addprefix --estimate ,$(VIEW_ESTIMATES))
+	  $(addprefix --estimate ,$(VIEW_ESTIMATES)) > $(VIEWS_CHECK)/summary.txt; status=$$?; cat $(VIEWS_CHECK)/summary.txt; exit $$status
+	touch $@
+
+views-check: $(VIEWS_CHECK)/passed
+	@echo "views-check: $(VIEWS_CHECK)/summary.txt passed"
 
 # each check must fail on one bad input: a lane view of the wrong corner, an FF view with the slow
-# clock-to-output, a pin moved by one track, a chain one flop short, and a missing session
+# clock-to-output, a pin moved by one track, a chain one flop short, a missing session, a view SDC
+# that still calls the helper and views written from another layout
 # Each case changes one thing in a copy of the checked views.
 VIEW_SELFTEST = $(VIEWS_CHECK)/selftest
 
@@ -87,13 +131,17 @@ define view_must_fail
 endef
 
 views-check-selftest:
-	@for check in timing liberty_lane lef_lane chains scan; do grep -q "^ok " $(VIEWS_CHECK)/$$check.result || { \
+	@for check in fresh timing sdc liberty_lane lef_lane chains scan; do grep -q "^ok " $(VIEWS_CHECK)/$$check.result || { \
 	  echo "views-check-selftest: $(VIEWS_CHECK)/$$check.result has not passed, run views-check first"; exit 1; }; done
 	rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
 
 	$(call view_timing,views,FF,$(VIEW_LANE)/iris_lane_SS.lib,$(VIEW_SELFTEST)/wrong_corner_views_FF.rows)
 	$(call view_must_fail,wrong_corner,python3 checks/views_check.py timing $(VIEW_SELFTEST)/wrong_corner_views_FF.rows \
 	  $(VIEWS_CHECK)/timing_flat_FF.rows --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEW_SELFTEST)/wrong_corner.result,FAIL hold .* against)
+	sed 's/-clock clk -reference_pin \[get_pins {[^}]*}\]/{*}[at_mean_arrival clk]/' \
+	  $(VIEW_LANE)/iris_lane_func.sdc > $(VIEW_SELFTEST)/iris_lane_func.sdc
+	$(call view_must_fail,helper_left,$(call view_sdc_check,$(filter $(VIEWS_CHECK)/sdc/iris_lane.func.%,$(VIEW_SDC_ROWS)), \
+	  $(VIEW_SELFTEST)/iris_lane_func.sdc,$(VIEW_SELFTEST)/helper_left.result),names at_mean_arrival)
 	$(call view_must_fail,missing_session,python3 checks/views_check.py timing $(VIEW_SELFTEST)/missing.rows \
 	  $(VIEWS_CHECK)/timing_flat_FF.rows --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEW_SELFTEST)/missing_session.result,no result in)
 
@@ -110,6 +158,9 @@ views-check-selftest:
 	$(call view_must_fail,chain_short,$(call view_chains,$(VIEW_SELFTEST)/chain_short.txt,$(VIEW_SELFTEST),$(VIEW_SELFTEST)/chain_short.result),chain 9: )
 	$(call view_must_fail,chain_short_sim,$(call view_scan_sim,$(VIEW_SELFTEST)) || { \
 	  grep -m1 "scan_out [01] after" $(VIEW_SELFTEST)/scan/scan.log; false; },scan_out [01] after .* expected)
-	@echo "views-check-selftest: pass (the checks failed on all six)"
+	awk 'NR == 1 { $$1 = sprintf("%064d", 0) } { print }' $(VIEW_LANE)/sources.sha256 > $(VIEW_SELFTEST)/sources.sha256
+	$(call view_must_fail,stale_view,python3 checks/views_check.py fresh --manifest $(VIEW_SELFTEST)/sources.sha256 \
+	  -o $(VIEW_SELFTEST)/stale_view.result,6_final.gds has changed since the views)
+	@echo "views-check-selftest: pass (the checks failed on all eight)"
 
 .PHONY: views-check views-check-selftest

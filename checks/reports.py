@@ -3,8 +3,9 @@ import argparse
 import re
 import subprocess
 import sys
-import time
 from pathlib import Path
+
+from content import changed, digest, read_manifest
 
 LEVELS = ("iris_lane", "iris_vpu", "flat")
 MODES = ("func", "shift", "capture")
@@ -18,37 +19,38 @@ class Missing(Exception):
     pass
 
 
-def stamp(path):
-    return time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
-
-
 def inputs(args):
-    """Fail where a final file is missing, or older than an earlier stage of its own flow."""
+    """Fail where a final file is missing, or where a stage's inputs no longer hold the content its
+    outputs were made from, so that the level is being rebuilt."""
     failures = []
     for name, results in args.level:
         directory = Path(results)
-        earlier = sorted(directory.glob("[1-5]_*.odb"))
-        if not earlier:
-            failures.append(f"FAIL {name}: no stage database in {directory}")
-            continue
-        newest = max(earlier, key=lambda path: path.stat().st_mtime)
         for suffix in ("odb", "v", "spef"):
             final = directory / f"6_final.{suffix}"
             if not final.is_file() or final.stat().st_size == 0:
                 failures.append(f"FAIL {name}: {final} is missing")
-            elif final.stat().st_mtime < newest.stat().st_mtime:
-                failures.append(f"FAIL {name}: {final} ({stamp(final)}) is older than {newest.name} "
-                                f"({stamp(newest)}), so the level is being rebuilt")
             else:
-                print(f"ok   {name}: {final} of {stamp(final)}")
-    for view in args.view:
-        path = Path(view)
-        if not path.is_file() or path.stat().st_size == 0:
-            failures.append(f"FAIL {path} is missing")
-        elif args.view_after and path.stat().st_mtime < Path(args.view_after).stat().st_mtime:
-            failures.append(f"FAIL {path} ({stamp(path)}) is older than {args.view_after}")
+                print(f"ok   {name}: {final}")
+    for stamp in args.stamp:
+        if not Path(stamp).is_file():
+            failures.append(f"FAIL {stamp} is missing")
+            continue
+        try:
+            stale = changed(stamp)
+        except ValueError as error:
+            failures.append(f"FAIL {error}")
+            continue
+        failures += [f"FAIL {line} since {stamp} was written, so the level is being rebuilt" for line in stale]
+        if not stale:
+            print(f"ok   {stamp}: every input as its stage read it")
+    for pair in args.view:
+        view, source = pair.split("=")
+        if not Path(view).is_file() or not Path(source).is_file():
+            failures.append(f"FAIL {view if not Path(view).is_file() else source} is missing")
+        elif digest(view) != digest(source):
+            failures.append(f"FAIL {view} differs from {source}")
         else:
-            print(f"ok   {path} of {stamp(path)}")
+            print(f"ok   {view} equals {source}")
     for failure in failures:
         print(failure)
     return 1 if failures else 0
@@ -270,12 +272,18 @@ def ir(args):
     failures = []
     text = []
 
-    # freshness against the layouts the drop was solved on
-    newest = max(Path(name).stat().st_mtime for name in args.layout)
-    for session in IR_SESSIONS:
-        path = directory / f"{session}.rows"
-        if path.is_file() and path.stat().st_mtime < newest:
-            failures.append(f"FAIL {path} ({stamp(path)}) is older than the final layouts")
+    # the layouts the drop was solved on
+    solved_on = directory / "layouts.sha256"
+    try:
+        solved = read_manifest(solved_on) if solved_on.is_file() else {}
+    except ValueError as error:
+        failures.append(f"FAIL {error}")
+        solved = {}
+    for name in args.layout:
+        if name not in solved:
+            failures.append(f"FAIL {solved_on} does not name {name}")
+        elif not Path(name).is_file() or digest(name) != solved[name]:
+            failures.append(f"FAIL the drop in {directory} was solved on another {name}")
 
     run = subprocess.run([sys.executable, str(Path(__file__).parent / "ir_drop.py"), "sum"]
                          + [str(directory / f"{session}.rows") for session in IR_SESSIONS],
@@ -397,7 +405,7 @@ def summary(args):
                                       text=True).stdout.strip() or "unknown"
             text.append(f"Iris-VPU hand-off reports, commit {revision}, on the final layouts:")
             for name in args.layout:
-                text.append(f"  {name} of {stamp(Path(name))}")
+                text.append(f"  {name}, sha256 {digest(name)[:16]}")
             text.append("")
             text += slack_table(sessions, misses)
             text.append("")
@@ -438,8 +446,8 @@ def main():
 
     check = commands.add_parser("inputs")
     check.add_argument("--level", nargs=2, action="append", default=[], metavar=("NAME", "RESULTS"))
-    check.add_argument("--view", action="append", default=[])
-    check.add_argument("--view-after")
+    check.add_argument("--stamp", action="append", default=[])
+    check.add_argument("--view", action="append", default=[], metavar="VIEW=SOURCE")
 
     drop = commands.add_parser("ir")
     drop.add_argument("rows")

@@ -5,6 +5,8 @@ import sys
 from fnmatch import fnmatch
 from pathlib import Path
 
+from content import changed
+
 TOP_CHAINS = 8
 LANES = 8
 LANE_CHAINS = 4
@@ -575,14 +577,21 @@ def check_scan_table(args):
 def check_fresh(args):
     failures = []
     measured = []
-    for pair in args.pairs:
-        view, source = pair.split(":")
-        if not Path(view).is_file() or not Path(source).is_file():
-            failures.append(f"{view if not Path(view).is_file() else source} is missing")
-        elif Path(view).stat().st_mtime < Path(source).stat().st_mtime:
-            failures.append(f"{view} is older than {source}, run make views")
-        else:
-            measured.append(f"{view} is newer than {source}")
+    for manifest in args.manifest:
+        if not Path(manifest).is_file():
+            failures.append(f"{manifest} is missing, run make views")
+            continue
+        try:
+            stale = changed(manifest)
+        except ValueError as error:
+            failures.append(str(error))
+            continue
+        failures += [f"{line} since the views of {Path(manifest).parent} were written, run make views" for line in stale]
+        if not stale:
+            measured.append(f"every source of {Path(manifest).parent} is as the views were written from")
+    for view in args.view:
+        if not Path(view).is_file() or Path(view).stat().st_size == 0:
+            failures.append(f"{view} is missing")
     return finish(args.output, "fresh", failures, measured)
 
 
@@ -606,6 +615,90 @@ def summary(args):
         return 1
     print(f"ok all {len(args.results)} view checks")
     return 0
+
+
+# sdc: the view's plain constraints against the project's, port by port
+
+HELPER_WORDS = re.compile(r"\b(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
+
+
+def read_port_rows(path):
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("level\tmode\tconstraints\t"):
+        raise SystemExit(f"{path}: no header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[2] not in ("view", "project", "signoff"):
+            raise SystemExit(f"{path}:{number}: unparsed row")
+        for slack in fields[5:]:
+            if slack != "-" and not re.fullmatch(r"-?\d+\.\d+", slack):
+                raise SystemExit(f"{path}:{number}: unparsed slack {slack}")
+        level, mode, constraints, corner, port = fields[:5]
+        rows[(constraints, level, mode, corner, port)] = [None if slack == "-" else float(slack) for slack in fields[5:]]
+    if not rows:
+        raise SystemExit(f"{path}: no rows")
+    return rows
+
+
+def largest_difference(rows, first, second, key, failures):
+    ports = sorted(port for (constraints, *rest, port) in rows if constraints == first and tuple(rest) == key)
+    others = {port for (constraints, *rest, port) in rows if constraints == second and tuple(rest) == key}
+    if set(ports) != others:
+        failures.append(f"{' '.join(key)}: {first} and {second} time different ports")
+    largest = {"setup": (0.0, "-"), "hold": (0.0, "-")}
+    for port in ports:
+        if port not in others:
+            continue
+        for check, one, other in zip(("setup", "hold"), rows[(first, *key, port)], rows[(second, *key, port)]):
+            if (one is None) != (other is None):
+                failures.append(f"{' '.join(key)} {port}: {check} timed under {first if other is None else second} only")
+            elif one is not None and abs(one - other) > abs(largest[check][0]):
+                largest[check] = (one - other, port)
+    return largest, len(ports)
+
+
+def check_sdc(args):
+    failures = []
+    measured = []
+    for path in args.sdc:
+        if not Path(path).is_file():
+            failures.append(f"no view constraints {path}")
+            continue
+        lines = Path(path).read_text().splitlines()
+        if not lines or not lines[0].startswith("# written by "):
+            failures.append(f"{path}: the first line does not name its generator")
+        for number, line in enumerate(lines, 1):
+            found = HELPER_WORDS.search(line)
+            if found:
+                failures.append(f"{path}:{number}: names {found.group(1)}, which the chip team's timer lacks")
+
+    rows = {}
+    for path in args.rows:
+        if not Path(path).is_file():
+            failures.append(f"no result in {path}")
+            continue
+        rows.update(read_port_rows(path))
+
+    keys = sorted({tuple(key[1:4]) for key in rows if key[0] == "view"})
+    for key in keys:
+        largest, ports = largest_difference(rows, "view", "project", key, failures)
+        for check, (difference, port) in largest.items():
+            line = (f"{' '.join(key)} {check}: {ports} ports, view against the project's constraints "
+                    f"{difference:+.3f} ps at most ({port}), against {args.tolerance:g}")
+            (measured if abs(difference) <= args.tolerance else failures).append(line)
+        if any(row[0] == "signoff" and tuple(row[1:4]) == key for row in rows):
+            largest, _ = largest_difference(rows, "view", "signoff", key, failures)
+            for check, (difference, port) in largest.items():
+                measured.append(f"{' '.join(key)} {check}: view against one corner alone, as sign-off loads it, "
+                                f"{difference:+.3f} ps at most ({port}), for information")
+    if not keys:
+        failures.append("no view timing rows")
+    for level, mode in sorted({key[:2] for key in keys}):
+        for corner in args.corner:
+            if (level, mode, corner) not in keys:
+                failures.append(f"{level} {mode} {corner}: not timed on the view's constraints")
+    return finish(args.output, "sdc", failures, measured)
 
 
 def main():
@@ -645,8 +738,16 @@ def main():
     table.add_argument("-o", dest="output", required=True)
 
     fresh = commands.add_parser("fresh")
-    fresh.add_argument("pairs", nargs="+")
+    fresh.add_argument("--manifest", action="append", required=True)
+    fresh.add_argument("--view", action="append", default=[])
     fresh.add_argument("-o", dest="output", required=True)
+
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("rows", nargs="+")
+    sdc.add_argument("--sdc", action="append", default=[], required=True)
+    sdc.add_argument("--corner", action="append", required=True)
+    sdc.add_argument("--tolerance", type=float, required=True)
+    sdc.add_argument("-o", dest="output", required=True)
 
     result = commands.add_parser("summary")
     result.add_argument("results", nargs="+")
@@ -654,7 +755,8 @@ def main():
 
     args = parser.parse_args()
     handler = {"timing": check_timing, "liberty": check_liberty, "lef": check_lef, "chains": check_chains,
-               "scan-table": check_scan_table, "fresh": check_fresh, "summary": summary}[args.command]
+               "scan-table": check_scan_table, "fresh": check_fresh, "sdc": check_sdc,
+               "summary": summary}[args.command]
     return handler(args)
 
 
