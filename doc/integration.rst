@@ -312,9 +312,24 @@ and hold at FF, was as follows (``make reports``, run TR11).
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
 
-The shipped constraints take each reference point from the
-sign-off command's SDC helper (``at_mean_arrival``), which a timing tool
-without it cannot read.
+The hand-off views carry each mode's constraints as plain SDC, which any timing
+tool can read. ``make views`` writes them from the project's constraints and
+the final layout of each level. Each mean clock arrival is written out as
+``-clock`` with ``-reference_pin`` on the register clock pin whose latency is
+nearest the mean at SS and at FF together, and every variable and loop is
+expanded. The first line of each file names its generator.
+
+``make views-check`` times every port of each view SDC at SS and at FF, one
+corner a session, and compares the worst setup and hold slack of each port with
+the project's constraints timed on the same layout with both corners loaded.
+The two must agree within 0.01 ps. The check also fails on a view SDC that still
+names ``source`` or the mean arrival commands. Sign-off times one corner a
+session, so its reference pin can differ at each corner. The check reports that
+difference for each mode and corner but sets no limit on it. On the TR11
+layouts the view SDC is up to 19.8 ps tighter than sign-off's pins in the
+lane at SS, and up to 17.3 ps looser at the top at SS and 9.9 ps looser at FF,
+mostly from the clock reconvergence credit that each reference pin shares
+with the paths.
 
 Resets
 ------
@@ -455,7 +470,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels from their final layouts into
-``build/views/iris_vpu`` and ``build/views/iris_lane``.
+``build/views/iris_vpu`` and ``build/views/iris_lane``. The abstracts, the
+timing views, the constraints and the chain maps of both levels are also kept
+in the repository under ``views/``, each opening with a line that names the
+script that wrote it. Both levels' sign-off compares these copies with the
+views just built (Liberty figures within 1% or 0.5 ps, every other file
+exactly), so the committed views are those of the signed-off layouts.
+``make views-commit`` copies a new build into ``views/``. The netlists, the
+extraction and the GDS are build products and are not committed. The release
+record gives the checksum of each.
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +507,23 @@ once as integration would use it: the top timed on the lane's Liberty agrees
 with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
-the shift simulation. On the views of run TR11 the largest difference was
--5.6 ps, on the reset and crossing paths with a maximum delay. ``make reports`` writes the
+the shift simulation. Both timing sessions read the view SDC, so both count
+every budget from the same register, and on the views of the TR11 layouts the
+largest difference was -0.7 ps (setup out of the lanes at SS). With the
+helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
+helper takes the register nearest the mean arrival of the registers that a
+session sees, which on the lane's views are the top's alone and in flat
+timing include the lanes', whose clocks arrive 6.1 ps earlier on average, so
+the reference moved into ``u_lane6``. ``make reports`` writes the
 timing of each level and of the flat block in every mode at SS and FF, and the
 drop of both levels, into ``build/reports``, with a short summary.
+
+Each views folder keeps the SHA-256 of every source it was written from
+(``sources.sha256``). ``make views`` writes a level's views again when the
+content of one of its sources changes, and ``make views-check`` fails on views
+whose sources have changed since. The views check and the reports run again
+when the content of a layout, view, constraint or script that they read
+changes, and not otherwise. File dates play no part.
 
 The SRAM (``fakeram_256x64``) has a typical view only. It is timed with 10%
 on-chip variation instead of 5%, and every arc or path through an SRAM, in the

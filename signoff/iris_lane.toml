@@ -59,3 +59,20 @@ reason = "the lane's flops reset synchronously and its clock gates take scan_en,
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"
+
+# the views kept in the repository for integration, against those just built by make views
+[[rebuilt]]
+committed = "views/iris_lane/iris_lane.lef"
+built = "build/views/iris_lane/iris_lane.lef"
+
+[[rebuilt]]
+committed = "views/iris_lane/iris_lane_*.lib"
+built = "build/views/iris_lane/iris_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/iris_lane/iris_lane_*.sdc"
+built = "build/views/iris_lane/iris_lane_*.sdc"
+
+[[rebuilt]]
+committed = "views/iris_lane/iris_lane_scan_chains.txt"
+built = "build/views/iris_lane/iris_lane_scan_chains.txt"
