@@ -88,19 +88,21 @@ on a 3 um pitch and 14 um across, one group under each column of bumps.
    * - ``VSS``
      - x = 7.28 to 19.28 um
      - 50 um, 9 groups
-     - y = 13.28 + 50k um, 9 rows
+     - y = 8.44 + 50k um, 9 rows
      - 81
    * - ``VDD``
      - x = 32.28 to 44.28 um
      - 50 um, 9 groups
-     - y = 38.28 + 50k um, 8 rows
+     - y = 33.44 + 50k um, 8 rows
      - 72
 
 Each bump is a 16 um pad centred on the middle strap of its group, so every
 bump lands on all five straps of its own rail. ``VDD`` bumps stand 25 um from
-``VSS`` bumps in both directions. The north row of ``VSS`` pads (y = 413.28 um)
-reaches 4.4 um beyond the die's north edge, and the drop analysis moves the
-points of those pads that lie beyond the straps back onto the straps' end.
+``VSS`` bumps in both directions. The 17 rows are centred on the die's height,
+so every pad lies within the outline, 0.44 um from the south and north edges
+at the outer ``VSS`` rows (pads from y = 0.44 to 416.44 um). The drop analysis
+feeds each bump at 25 points, five on each strap under the pad at the middles
+of five equal slices of it (3.2 um apart), and every point lies on a strap.
 Inside the block, M8 straps 2 um wide every 6 um feed M7 straps 0.544 um wide
 every 5.4 um, which cross every lane supply pin (M6).
 
@@ -120,14 +122,14 @@ peak power.
      - sum
    * - func
      - ``VDD``
-     - 3.85 mV (0.61%)
+     - 3.93 mV (0.62%)
      - 6.20 mV (0.98%)
-     - 10.05 mV (1.60%)
+     - 10.13 mV (1.61%)
    * - func
      - ``VSS``
-     - 3.99 mV (0.63%)
+     - 3.97 mV (0.63%)
      - 5.40 mV (0.86%)
-     - 9.39 mV (1.49%)
+     - 9.37 mV (1.49%)
    * - shift
      - ``VDD``
      - 1.21 mV (0.19%)
@@ -135,12 +137,13 @@ peak power.
      - 2.73 mV (0.43%)
    * - shift
      - ``VSS``
-     - 1.08 mV (0.17%)
+     - 1.07 mV (0.17%)
      - 1.37 mV (0.22%)
-     - 2.45 mV (0.39%)
+     - 2.44 mV (0.39%)
 
-These figures are from run TR11. The lane's figures were solved on the lane's final layout of
-run LS3 and do not change with the top's grid. The functional peak takes flop
+These figures are from run IR12, on the final layouts of TR11 with the bumps
+above. The lane's figures were solved on the lane's final layout of run LS3
+and do not change with the top's grid or bumps. The functional peak takes flop
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
 toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
 SRAM power is a fixed figure and not a model, so the drop figures are
