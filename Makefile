@@ -364,11 +364,13 @@ define view_headers
 	$(call view_header,$(@D)/$(1)_$(corner).lib,/* written by $(2) from the final $(3) and its extraction at $(corner) (make views) */))
 endef
 
-$(VIEWS)/iris_lane.inputs: $(LANE_VIEW_SOURCES) FORCE
-	$(hash_inputs)
+# Only the files that have a rule are prerequisites, so that make -j never looks for the others
+# before the stage that writes them has run.
+$(VIEWS)/iris_lane.inputs: $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/iris_lane.lef FORCE
+	$(call hash_files,$(LANE_VIEW_SOURCES))
 
-$(VIEWS)/iris_vpu.inputs: $(TOP_VIEW_SOURCES) FORCE
-	$(hash_inputs)
+$(VIEWS)/iris_vpu.inputs: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
+	$(call hash_files,$(TOP_VIEW_SOURCES))
 
 $(VIEWS)/iris_lane/iris_lane.gds: $(VIEWS)/iris_lane.inputs
 	rm -rf $(@D) && mkdir -p $(@D)
