@@ -45,4 +45,5 @@ M3         d307b47  iris_lane mutants          --     --       --     --       -
 TS3        428501e  iris_vpu  gatesim          --     --       --     --       --        --       --     24 of 24 runs from random starts
 CR1        0c0b2d7  both      sign-off         +93    0        +8.0   0        0         --       --     clean make signoff: SIGNOFF PASS at both levels
 LS5        79a2b09  iris_lane release          +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS with --release
+IR12       0861239  iris_vpu  drop             --     --       --     --       --        --       --     bump rows inside the die, sum 1.61%
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
