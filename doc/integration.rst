@@ -11,8 +11,10 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-Both levels passed the whole sign-off in every mode from one clean build (run
-CR1). What remains open is listed at the end.
+This is release 1.0, commit a86b691. Both levels passed the whole sign-off
+with its release bars in every mode from one clean build of that commit (run
+RL1), and every figure below that this build measured names it. What remains
+open is listed at the end.
 
 Outline and pins
 ----------------
@@ -37,7 +39,8 @@ Outline and pins
 
 The block occupies every layer up to M9 over its whole outline. The chip
 connects to it only through the pins below and the bumps on the M9 straps. Pin
-and strap coordinates are read from the top's final layout (run TR11).
+and strap coordinates are read from the top's final layout (run TR11, bit for
+bit the layout of RL1).
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +144,14 @@ peak power.
      - 1.37 mV (0.22%)
      - 2.44 mV (0.39%)
 
-These figures are from run IR12, on the final layouts of TR11 with the bumps
+These figures are from run RL1 (first measured in IR12), with the bumps
 above. The lane's figures were solved on the lane's final layout of run LS3
 and do not change with the top's grid or bumps. The functional peak takes flop
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
 toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
 SRAM power is a fixed figure and not a model, so the drop figures are
 estimates. At 1.25 times the functional peak the block draws 302.5 mW, or
-480 mA on each rail, and 66.75 mW in shift (run TR11).
+480 mA on each rail, and 66.75 mW in shift (run RL1).
 
 Clocks
 ------
@@ -184,16 +187,16 @@ netlist and both levels' extraction) at the slow corner.
      - run
    * - latest arrival at any flop (insertion delay)
      - 421.5 ps
-     - TR11
+     - RL1
    * - spread of arrivals over all flops (skew)
      - 34.4 ps
-     - TR11
+     - RL1
    * - latest arrival at any flop at FF
      - 274.1 ps
-     - TR11
+     - RL1
    * - lane clock pin to the lane's flops, early to late, lane alone
      - 158.5 to 211.3 ps
-     - TR11
+     - RL1
 
 The earliest late arrival at a flop is therefore 387.1 ps after the ``clk``
 edge. The ring node's flops on ``ring_clk`` are not part of these figures, and
@@ -263,9 +266,9 @@ lane, because those clocks reach no register of the top outside the lanes. The
 resets are asynchronous at the pins and have no hold check in ``func``.
 
 Sign-off timed the top on the lane's views within these budgets in all three
-modes at SS, TT and FF without a failing path (run TS1, and TR11 on the final
-grid). The flat block's worst slack at each interface in ``func``, setup at SS
-and hold at FF, was as follows (``make reports``, run TR11).
+modes at SS, TT and FF without a failing path (run RL1). The flat block's
+worst slack at each interface in ``func``, setup at SS and hold at FF, was as
+follows (``make reports``, run RL1).
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +331,11 @@ the project's constraints timed on the same layout with both corners loaded.
 The two must agree within 0.01 ps. The check also fails on a view SDC that still
 names ``source`` or the mean arrival commands. Sign-off times one corner a
 session, so its reference pin can differ at each corner. The check reports that
-difference for each mode and corner but sets no limit on it. On the TR11
-layouts the view SDC is up to 19.8 ps tighter than sign-off's pins in the
-lane at SS, and up to 17.3 ps looser at the top at SS and 9.9 ps looser at FF,
-mostly from the clock reconvergence credit that each reference pin shares
-with the paths.
+difference for each mode and corner but sets no limit on it. On the final
+layouts (run RL1) the view SDC is up to 19.8 ps tighter than sign-off's pins
+in the lane at SS and up to 5.4 ps looser at FF, and at the top up to 17.3 ps
+looser at SS and 9.9 ps looser at FF, mostly from the clock reconvergence
+credit that each reference pin shares with the paths.
 
 Resets
 ------
@@ -417,8 +420,8 @@ flops form 40 chains in four stagger groups.
      - ``scan_clk<i div 2>``
 
 No chain crosses a lane or a group. Each lane chain holds 1,711 or 1,712
-flops in the lane's final layout (runs LS3 and LS4), and each of the top's
-eight chains 1,532 flops (run TR11).
+flops in the lane's final layout, and each of the top's eight chains 1,532
+flops (run RL1).
 
 The test sequence is as follows.
 
@@ -446,13 +449,13 @@ The test sequence is as follows.
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
      - 2,329 ps
-     - TR11
+     - RL1
    * - hold slack in ``shift`` at SS and FF
      - +11.2 ps, +8.1 ps
-     - TR11
+     - RL1
    * - hold slack in ``capture`` at FF
      - +5.6 ps
-     - TR11
+     - RL1
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
 of both levels and opens with two comment lines. Each chain then has a line of
@@ -511,13 +514,13 @@ with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
 the shift simulation. Both timing sessions read the view SDC, so both count
-every budget from the same register, and on the views of the TR11 layouts the
+every budget from the same register, and on the views of run RL1 the
 largest difference was -0.7 ps (setup out of the lanes at SS). With the
 helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
 helper takes the register nearest the mean arrival of the registers that a
 session sees, which on the lane's views are the top's alone and in flat
 timing include the lanes', whose clocks arrive 6.1 ps earlier on average, so
-the reference moved into ``u_lane6``. ``make reports`` writes the
+the reference moved into ``u_lane6`` (run RL1 records the paths). ``make reports`` writes the
 timing of each level and of the flat block in every mode at SS and FF, and the
 drop of both levels, into ``build/reports``, with a short summary.
 
@@ -537,9 +540,17 @@ netlist and extraction. The drop figures rest on the SRAMs' fixed power.
 Open items
 ----------
 
-The sign-off's pending list holds no item. The top's own logic is far above
-its planned size, as the Iris-VPU design review records (R15), and two mutants
-survive that no port-level test can see (an inverted clock at one load-buffer
-slot's clock gate, and the column-2 test clock select, which only shift
-shows). The lane passed its release run (LS5); the top's release run has
-not been made.
+The sign-off's pending list holds no item, and both levels passed their
+release runs (RL1). The following are not met or rest on an estimate.
+
+- The top's own logic is 46,144 cells against its planned 17,000, as the
+  Iris-VPU design review records (R15).
+- Two mutants survive that no port-level test can see: an inverted clock at
+  one load-buffer slot's clock gate, and the column-2 test clock select,
+  which only shift shows.
+- Every arc through an SRAM rests on the typical-only model, and the power
+  and drop figures on the SRAMs' fixed power.
+- The lane's equivalence check leaves 203 of 21,020 compare points, at the
+  SRAM pins, to 20,000 random cycles.
+- Flat hold at FF at the load data inputs is +4.5 ps.
+- The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.

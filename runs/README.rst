@@ -46,4 +46,5 @@ TS3        428501e  iris_vpu  gatesim          --     --       --     --       -
 CR1        0c0b2d7  both      sign-off         +93    0        +8.0   0        0         --       --     clean make signoff: SIGNOFF PASS at both levels
 LS5        79a2b09  iris_lane release          +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS with --release
 IR12       0861239  iris_vpu  drop             --     --       --     --       --        --       --     bump rows inside the die, sum 1.61%
+RL1        a86b691  both      release build    +93    0        +8.0   0        0         --       --     release 1.0: SIGNOFF PASS with --release at both levels
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
