@@ -50,7 +50,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/floorplan.inputs
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 # placement, through detailed placement
-$(LANE_BUILD)/place.inputs: $(LANE_RESULTS)/2_floorplan.odb $(LANE_CONFIG) $(wildcard flow/iris_lane/place_*.tcl) FORCE
+$(LANE_BUILD)/place.inputs: $(LANE_RESULTS)/2_floorplan.odb $(LANE_CONFIG) $(wildcard flow/iris_lane/place_*.tcl) flow/place_spares.tcl flow/iris_lane/spares.txt FORCE
 	$(hash_inputs)
 
 $(LANE_RESULTS)/3_place.def: $(LANE_BUILD)/place.inputs
@@ -211,7 +211,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement, through detailed placement
-$(TOP_BUILD)/place.inputs: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(wildcard flow/iris_vpu/place_*.tcl) FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(wildcard flow/iris_vpu/place_*.tcl) flow/place_spares.tcl flow/iris_vpu/spares.txt FORCE
 	$(hash_inputs)
 
 $(TOP_DEF): export LANE_VIEWS := $(abspath $(LANE_VIEWS))
@@ -326,7 +326,7 @@ drc-windows:
 .PHONY: drc-windows
 
 # hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
-# constraints and chain map
+# constraints, chain map and spare-cell map
 # Each level's views are written again when the content of a source changes, and each folder keeps
 # the hashes of the sources it was written from (sources.sha256).
 TOP_FINAL_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
@@ -335,11 +335,11 @@ TOP_VIEW_FILES = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/
 VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/view_sdc.py
 LANE_VIEW_SOURCES = $(addprefix $(LANE_RESULTS)/6_final.,gds odb v spef) $(LANE_RESULTS)/scan_chains.txt \
   $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) \
-  $(addprefix constraints/iris_lane_,func.sdc shift.sdc capture.sdc) $(VIEW_SDC_INPUTS)
+  $(addprefix constraints/iris_lane_,func.sdc shift.sdc capture.sdc) $(VIEW_SDC_INPUTS) flow/spare_map.tcl
 TOP_VIEW_SOURCES = $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds odb v spef) $(TOP_FINAL_RESULTS)/scan_chains.txt \
   $(LANE_RESULTS)/scan_chains.txt $(addprefix $(TOP_FINAL_VIEWS)/iris_lane_,SS.lib TT.lib FF.lib) \
   $(addprefix constraints/iris_vpu_,func.sdc shift.sdc capture.sdc) flow/iris_vpu/final_views.tcl flow/chain_map.py \
-  $(VIEW_SDC_INPUTS)
+  $(VIEW_SDC_INPUTS) flow/spare_map.tcl
 
 # $(call view_sdc,LEVEL,MODE,ODB,SPEF,LANE_VIEWS): the mode's constraints as plain SDC for the view
 # Each mean clock arrival is written out as the register clock pin that the helper picks on the final
@@ -364,6 +364,12 @@ define view_headers
 	$(call view_header,$(@D)/$(1)_$(corner).lib,/* written by $(2) from the final $(3) and its extraction at $(corner) (make views) */))
 endef
 
+# $(call spare_map,LEVEL,ODB,NAME): every spare cell's place and island, for metal-only changes
+define spare_map
+	$(call layout_script,flow/spare_map.tcl,$(VIEWS)/$(1)_spare_map.log,ODB=$(2) MAP=$(@D)/$(1)_spares.txt)
+	sed -i '1i # written by flow/spare_map.tcl from the final $(3) (make views)' $(@D)/$(1)_spares.txt
+endef
+
 # Only the files that have a rule are prerequisites, so that make -j never looks for the others
 # before the stage that writes them has run.
 $(VIEWS)/iris_lane.inputs: $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/iris_lane.lef FORCE
@@ -382,6 +388,7 @@ $(VIEWS)/iris_lane/iris_lane.gds: $(VIEWS)/iris_lane.inputs
 	$(call view_sdcs,iris_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef)
 	$(call view_headers,iris_lane,flow/iris_lane/final_views.tcl,lane)
 	sed -i '1i # written by flow/iris_lane/place_scan_chains.tcl at placement (make views)' $(@D)/iris_lane_scan_chains.txt
+	$(call spare_map,iris_lane,$(LANE_RESULTS)/6_final.odb,lane)
 	cp $< $(@D)/sources.sha256
 
 $(VIEWS)/iris_vpu/iris_vpu.gds: $(VIEWS)/iris_vpu.inputs
@@ -394,6 +401,7 @@ $(VIEWS)/iris_vpu/iris_vpu.gds: $(VIEWS)/iris_vpu.inputs
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/iris_vpu.v
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/iris_vpu.spef
 	python3 flow/chain_map.py $(TOP_FINAL_RESULTS)/scan_chains.txt $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_vpu_scan_chains.txt
+	$(call spare_map,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,top)
 	$(call view_sdcs,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_FINAL_RESULTS)/6_final.spef,$(TOP_FINAL_VIEWS))
 	$(call view_headers,iris_vpu,flow/iris_vpu/final_views.tcl,top)
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
@@ -407,7 +415,8 @@ views: $(VIEWS)/iris_lane/iris_lane.gds $(VIEWS)/iris_vpu/iris_vpu.gds
 COMMITTED_VIEWS = views
 COMMITTED_VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(level)/$(level).lef \
   $(foreach corner,SS TT FF,$(level)/$(level)_$(corner).lib) \
-  $(foreach mode,func shift capture,$(level)/$(level)_$(mode).sdc) $(level)/$(level)_scan_chains.txt)
+  $(foreach mode,func shift capture,$(level)/$(level)_$(mode).sdc) $(level)/$(level)_scan_chains.txt \
+  $(level)/$(level)_spares.txt)
 
 views-commit: views
 	mkdir -p $(COMMITTED_VIEWS)/iris_lane $(COMMITTED_VIEWS)/iris_vpu
@@ -537,6 +546,54 @@ utilization-selftest:
 
 .PHONY: flat-timing clock-check slvt-share utilization utilization-selftest
 
+# spare cells of each final layout against its plan: present, at their islands, fixed, tied,
+# unloaded and outside the chains, with every placeable point within 25 um of an island
+SPARE_DIR ?= build/spares
+SPARE_LANE = ODB=$(LANE_RESULTS)/6_final.odb PLAN=flow/iris_lane/spares.txt CHAIN_MAP=$(LANE_RESULTS)/scan_chains.txt
+SPARE_TOP = ODB=$(TOP_RESULTS)/6_final.odb PLAN=flow/iris_vpu/spares.txt CHAIN_MAP=$(TOP_RESULTS)/scan_chains.txt
+
+spare-cells:
+	mkdir -p $(SPARE_DIR)
+	$(call layout_script,checks/spare_cells.tcl,$(SPARE_DIR)/iris_lane.log,$(SPARE_LANE))
+	$(call layout_script,checks/spare_cells.tcl,$(SPARE_DIR)/iris_vpu.log,$(SPARE_TOP))
+	grep -h -E "^(ok|iris_)" $(SPARE_DIR)/iris_lane.log $(SPARE_DIR)/iris_vpu.log
+
+# the check must fail on the lane with one island removed and with one spare input left floating
+SPARE_SELFTEST = $(SPARE_DIR)/selftest
+
+# $(call spare_must_fail,CASE,ODB,MESSAGE)
+define spare_must_fail
+	@if env ODB=$(2) PLAN=flow/iris_lane/spares.txt CHAIN_MAP=$(LANE_RESULTS)/scan_chains.txt $(PNR) -exit -no_splash \
+	  -threads $(THREADS) checks/spare_cells.tcl > $(SPARE_SELFTEST)/$(1).log 2>&1; then \
+	  echo "spare-cells-selftest: $(1) went unnoticed"; exit 1; fi
+	@grep -m3 -E "$(3)" $(SPARE_SELFTEST)/$(1).log || { \
+	  echo "spare-cells-selftest: $(1) failed for another reason"; tail -5 $(SPARE_SELFTEST)/$(1).log; exit 1; }
+endef
+
+spare-cells-selftest:
+	@grep -q "^ok iris_lane" $(SPARE_DIR)/iris_lane.log || { \
+	  echo "spare-cells-selftest: $(SPARE_DIR)/iris_lane.log has not passed, run spare-cells first"; exit 1; }
+	rm -rf $(SPARE_SELFTEST) && mkdir -p $(SPARE_SELFTEST)
+	$(call layout_script,tests/cases/spare_island_removed.tcl,$(SPARE_SELFTEST)/island_removed_case.log, \
+	  ODB=$(LANE_RESULTS)/6_final.odb ISLAND=c2r2 OUT=$(SPARE_SELFTEST)/island_removed.odb)
+	$(call spare_must_fail,island_removed,$(SPARE_SELFTEST)/island_removed.odb,spare_c2r2_.* is missing|lies .* from the nearest whole island)
+	$(call layout_script,tests/cases/spare_input_floating.tcl,$(SPARE_SELFTEST)/input_floating_case.log, \
+	  ODB=$(LANE_RESULTS)/6_final.odb SPARE=spare_c1r0_06 PIN=A OUT=$(SPARE_SELFTEST)/input_floating.odb)
+	$(call spare_must_fail,input_floating,$(SPARE_SELFTEST)/input_floating.odb,spare_c1r0_06/A is floating)
+	@echo "spare-cells-selftest: pass (the check failed on both)"
+
+# both final layouts with the spare islands marked
+spare-pictures:
+	mkdir -p $(SPARE_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$(LANE_RESULTS)/6_final.def MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  RESOLUTION=0.1 PICTURE=$(SPARE_DIR)/iris_lane_spares.png \
+	  openroad -exit -no_splash -threads $(THREADS) flow/spare_picture.tcl > $(SPARE_DIR)/picture_lane.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(LANE_VIEWS)/iris_lane.lef \
+	  RESOLUTION=0.25 PICTURE=$(SPARE_DIR)/iris_vpu_spares.png \
+	  openroad -exit -no_splash -threads $(THREADS) flow/spare_picture.tcl > $(SPARE_DIR)/picture_top.log 2>&1
+
+.PHONY: spare-cells spare-cells-selftest spare-pictures
+
 # static IR drop of both final levels at 1.25 times each mode's peak, added per rail
 # The lane's sessions run first, because the top takes the current that each lane draws at its pins.
 # A failed session leaves no rows, and the sum fails on that after the other sessions have run.
@@ -626,7 +683,7 @@ signoff-levels: lane-signoff top-back-gds
 	$(MAKE) --no-print-directory top-back-signoff
 
 signoff: signoff-levels
-	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
+	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization spare-cells TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
 	$(MAKE) --no-print-directory scan-sim TOP_BUILD=$(TOP_FINAL_BUILD) SCAN_STAGE=6_final
 
 # hand-off reports

@@ -15,7 +15,7 @@ VIEW_ESTIMATES = timing liberty_top liberty_lane
 
 # every view that the checks read, and the hashes of the sources each level's views were written from
 VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(addprefix $(VIEWS)/$(level)/$(level),.lef .v .spef \
-  $(foreach corner,SS TT FF,_$(corner).lib) $(foreach mode,func shift capture,_$(mode).sdc) _scan_chains.txt))
+  $(foreach corner,SS TT FF,_$(corner).lib) $(foreach mode,func shift capture,_$(mode).sdc) _scan_chains.txt _spares.txt))
 VIEW_MANIFESTS = $(VIEW_LANE)/sources.sha256 $(VIEW_TOP)/sources.sha256
 
 # The checks run again when the content of a view, of a source of the views or of a check changes,

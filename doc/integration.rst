@@ -472,12 +472,52 @@ The scan flops have only an inverting output, so the data inverts at every
 flop, and a chain of odd length delivers at ``scan_out`` the complement of the
 bit shifted in at ``scan_in``.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, in islands on a regular
+grid over their standard-cell rows: 14 islands of 32 cells in each lane (448)
+and 28 islands of 25 cells over the top's band (700). No row point of either
+level lies farther than 25 um from an island. The grids and the mix are
+derived in the Iris-VPU plan (Spare cells). The spare-cell map of each level
+(``views/iris_lane/iris_lane_spares.txt``, ``views/iris_vpu/iris_vpu_spares.txt``)
+lists every spare with its cell, the lower-left corner of its placement in um,
+its orientation and its island.
+
+Every input of a spare is tied to its island's tie-low net
+(``spare_<island>_low``, driven by ``spare_<island>_tielo``), and no output has
+a load. The tie-high cell (``spare_<island>_tiehi``) has its output open, for a
+change that needs a constant one. The spare flops (``SDFHx1``) have their
+clocks tied low and stand outside the scan chains and the clock tree. Every
+spare is placed fixed, and the combinational spares and the tie nets are marked
+do-not-touch.
+
+A metal-only change takes a spare as follows.
+
+1. Pick the nearest island that holds the cell, from the map.
+2. Clear the do-not-touch mark of the spare and of its island's tie net, move
+   the spare's inputs from the tie net to the nets of the fix, and connect its
+   output to the new load. Unused inputs stay on the tie net.
+3. Route only the nets whose pins changed: start an incremental global route,
+   destroy the wires of each touched net, end the incremental route, then run
+   detailed routing and fill. The base layers stay as they are.
+4. A spare flop needs its clock from the nearest leaf buffer of its tree, and
+   the change must then be timed in every mode with the new sink.
+5. Sign the level off again, with its ``[frozen]`` check keeping the base
+   layers of the released layout.
+
+``make spare-cells`` checks each final layout against its plan: every spare is
+present, within 10 um of its island's centre, fixed, tied and unloaded, outside
+the chains, and every row point lies within 25 um of a whole island.
+``make spare-cells-selftest`` shows it failing on a lane with one island
+removed and on a spare with one input left floating.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels from their final layouts into
 ``build/views/iris_vpu`` and ``build/views/iris_lane``. The abstracts, the
-timing views, the constraints and the chain maps of both levels are also kept
+timing views, the constraints, the chain maps and the spare-cell maps of both levels are also kept
 in the repository under ``views/``, each opening with a line that names the
 script that wrote it. Both levels' sign-off compares these copies with the
 views just built (Liberty figures within 1% or 0.5 ps, every other file
@@ -506,6 +546,8 @@ record gives the checksum of each.
      - constraints of each mode
    * - ``iris_vpu_scan_chains.txt``
      - chain map of the whole block
+   * - ``iris_vpu_spares.txt``
+     - spare-cell map: instance, cell, place and island
 
 The lane's folder holds the same views of ``iris_lane``, which the top's
 netlist and extraction need for flat analysis. ``make views-check`` checks each view

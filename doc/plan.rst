@@ -999,6 +999,100 @@ the west edge of the top.
 At the planned lengths one load of the chains takes about 1,720 shift cycles,
 17 us at 100 MHz.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only logic changes. They stand in
+islands on a regular grid over the standard-cell rows, so that a fix finds a
+spare within 25 um of any gate. Each island is a cluster about 7 um wide over three to four
+rows, with one tie-low and one tie-high cell of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 14 28
+
+   * - level
+     - grid
+     - islands
+     - spares
+     - farthest row point from an island
+   * - lane
+     - 32 um by 32 um, from x 1.08 and y 17.08
+     - 14
+     - 448
+     - 22.6 um
+   * - top
+     - 32.07 um by 35.91 um over the band
+     - 28
+     - 700
+     - 24.0 um
+
+In the lane a 32 um grid is the widest square grid whose farthest row point
+stays within 25 um once the grid points that fall on a bank are dropped. The
+points over the two lower right banks are dropped, and the one at x 97.08, y
+81.08 moves north to the first row above the bank's halo (y 88.0). The top's
+rows fill only the band, 71.8 um high, so two rows of islands at a quarter and
+three quarters of its height leave at most 18 um to the band's edges, and 14
+columns then keep every point within 24 um. A coarser top grid of 13 columns
+would reach 24.8 um, too close to the bound for cells that sit off the
+island's centre.
+
+The mix follows the cells that each level's final netlist uses most, all in
+RVT, the flavour of most of the logic, so that the spares add little leakage
+and none to the SLVT share. The library has no 2:1 multiplexer, so AO22 with
+an inverter on the select stands in for one. The flops are ``SDFHx1``, the
+level's register cell, with D, SI, SE and CLK tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - cell
+     - each lane island
+     - each top island
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+   * - ``INVx1``, ``INVx2``
+     - 3, 2
+     - 2, 1
+   * - ``BUFx2``, ``BUFx4``
+     - 3, 2
+     - 2, 2
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 2 each
+     - 2 each
+   * - ``OR2x2``
+     - 2
+     - 1
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+   * - ``XOR2x2``
+     - 2
+     - 1
+   * - ``AO22x1``
+     - 2
+     - 2
+   * - ``AO21x1``
+     - 2
+     - none
+   * - ``SDFHx1``
+     - 2
+     - 2
+   * - all
+     - 32
+     - 25
+
+Every input of a spare is tied to its island's tie-low net and no output has a
+load, so no spare switches. The spares are placed and fixed before global
+placement (instances ``spare_<island>_<n>`` and ``spare_<island>_tielo`` and
+``_tiehi``). Repair and buffer removal leave the combinational spares and the
+tie nets alone because both are marked do-not-touch. The flops carry no such
+mark, because the clock tree builder stops on a marked flop, and their fixed
+placement and tied clock keep them out of the tree. The chain stitcher skips
+every ``spare_`` flop.
+
 Verification
 ------------
 

@@ -56,6 +56,12 @@ names = ["test_mode"]
 reason = "the lane's flops reset synchronously and its clock gates take scan_en, so test mode changes nothing inside the lane; the port keeps the lane's test interface the same as the top's"
 
 # power of the sustained FMA workload, as the top's bench runs it through every lane
+
+[[allow]]
+what = "undriven"
+names = ["spare_*.CLK"]
+reason = "the spare flops' clocks are tied low by their island's tie cell, so that no spare toggles until a metal-only change puts one into use"
+
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"
@@ -76,3 +82,7 @@ built = "build/views/iris_lane/iris_lane_*.sdc"
 [[rebuilt]]
 committed = "views/iris_lane/iris_lane_scan_chains.txt"
 built = "build/views/iris_lane/iris_lane_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/iris_lane/iris_lane_spares.txt"
+built = "build/views/iris_lane/iris_lane_spares.txt"

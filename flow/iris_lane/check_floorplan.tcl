@@ -164,9 +164,12 @@ foreach sink [sinks [[$block findBTerm scan_en] getNet]] {
 set plain 0
 set scan 0
 set unreached 0
+set spares 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[string match DFF* $master]} {
+  if {[string match spare_* [$cell getName]]} {
+    if {[string match SDFH* $master]} { incr spares }
+  } elseif {[string match DFF* $master]} {
     incr plain
   } elseif {[string match SDFH* $master]} {
     incr scan
@@ -175,7 +178,7 @@ foreach cell $cells {
     }
   }
 }
-check {$plain == 0 && $scan > 0} "every flop is a scan flop ($scan SDFH, $plain plain)"
+check {$plain == 0 && $scan > 0} "every flop is a scan flop ($scan SDFH, $plain plain), $spares spare flops apart"
 check {$unreached == 0} "every scan enable comes from scan_en ($unreached do not)"
 
 set stitched {}

@@ -96,3 +96,6 @@ set ring_y [expr {$band_south + 6.0 + $row_height / 2}]
 foreach inst $ring {
   place_in_row $inst $ring_x $ring_y
 }
+
+# spare cells, once the roots hold their rows
+source $::env(SPARE_TCL)

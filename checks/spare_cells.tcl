@@ -1,0 +1,179 @@
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set level [$block getName]
+set failures 0
+
+proc fail {text} {
+  puts "FAIL $::level: $text"
+  incr ::failures
+}
+
+# plan
+set islands [dict create]
+set cells {}
+set plan [open $::env(PLAN)]
+foreach line [split [read $plan] \n] {
+  if {[regexp {^island (\S+) (\S+) (\S+)$} $line -> name x y]} {
+    dict set islands $name [list $x $y]
+  } elseif {[regexp {^cell (\S+) (\d+)$} $line -> master count]} {
+    lappend cells [list $master $count]
+  } elseif {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+    error "$::env(PLAN): unreadable line '$line'"
+  }
+}
+close $plan
+if {![dict size $islands] || ![llength $cells]} {
+  error "$::env(PLAN) names no island or no cell"
+}
+
+# the spares' names, as the flow gives them
+set expected [dict create]
+dict for {island centre} $islands {
+  set index 0
+  foreach cell $cells {
+    lassign $cell master count
+    for {set copy 0} {$copy < $count} {incr copy} {
+      switch -glob $master {
+        TIELO* { set name spare_${island}_tielo }
+        TIEHI* { set name spare_${island}_tiehi }
+        default { set name [format spare_%s_%02d $island $index]; incr index }
+      }
+      dict set expected $name [list $master $island]
+    }
+  }
+}
+
+# flops of the scan chains
+set chained [dict create]
+set map [open $::env(CHAIN_MAP)]
+while {[gets $map line] >= 0} {
+  if {[regexp {^  (\S+)$} $line -> flop]} { dict set chained $flop 1 }
+}
+close $map
+if {![dict size $chained]} { error "$::env(CHAIN_MAP) lists no flop" }
+
+# Every spare stands within 10 um of its island's centre, fixed, as planned; every input is tied
+# to its island's tie cells and no output has a load.
+set island_radius 10.0
+set found 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![dict exists $expected $name]} {
+    fail "$name is no spare of the plan"
+    continue
+  }
+  dict set present $name 1
+  incr found
+  lassign [dict get $expected $name] master island
+  lassign [dict get $islands $island] island_x island_y
+  if {[[$inst getMaster] getName] ne $master} {
+    fail "$name is [[$inst getMaster] getName], planned as $master"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $microns}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
+  set distance [expr {hypot($x - $island_x, $y - $island_y)}]
+  if {$distance > $island_radius} {
+    fail [format "%s stands %.2f um from the centre of island %s" $name $distance $island]
+  }
+  if {[dict exists $chained $name]} {
+    fail "$name is in a scan chain"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set pin "$name/[$mterm getName]"
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fail "$pin is floating"
+        continue
+      }
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [[$other getInst] getName] }
+      }
+      if {[llength [$net getBTerms]] || $drivers ni [list [list spare_${island}_tielo] [list spare_${island}_tiehi]]} {
+        fail "$pin is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers] : {nothing}}], not by a tie cell of island $island"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        fail "$pin is on a clock net"
+      }
+    } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        set load [[$other getInst] getName]
+        if {![string match TIE* [[$inst getMaster] getName]] || ![string match spare_${island}_* $load]} {
+          lappend loads "$load/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
+      if {[llength $loads]} {
+        fail "$pin drives [join [lrange $loads 0 2]][expr {[llength $loads] > 3 ? " and [expr {[llength $loads] - 3}] more" : ""}]"
+      }
+    }
+  }
+}
+dict for {name planned} $expected {
+  if {![dict exists $present $name]} {
+    fail "$name ([lindex $planned 0], island [lindex $planned 1]) is missing"
+  }
+}
+
+# Every placeable point, sampled every 0.5 um along each row's centre line, lies within 25 um of
+# an island that still holds all its spares.
+set bound 25.0
+set whole {}
+dict for {island centre} $islands {
+  set complete 1
+  dict for {name planned} $expected {
+    if {[lindex $planned 1] eq $island && ![dict exists $present $name]} { set complete 0 }
+  }
+  if {$complete} { lappend whole $centre }
+}
+set worst 0
+set worst_at ""
+set points 0
+if {[llength $whole]} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
+    set west [expr {[$box xMin] / $microns}]
+    set east [expr {[$box xMax] / $microns}]
+    set samples [expr {int(ceil(($east - $west) / 0.5))}]
+    for {set i 0} {$i <= $samples} {incr i} {
+      set x [expr {min($west + $i * 0.5, $east)}]
+      set nearest 1e9
+      foreach centre $whole {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+      incr points
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [format "%.2f %.2f" $x $y]
+      }
+    }
+  }
+}
+if {!$points} {
+  fail "no placeable point, or no whole island, to measure"
+} elseif {$worst > $bound} {
+  fail [format "the point at %s lies %.2f um from the nearest whole island, over %.0f um" $worst_at $worst $bound]
+}
+
+set counts [dict create]
+dict for {name planned} $expected { dict incr counts [lindex $planned 0] }
+puts [format "%s: %d of %d spares in %d islands, %d whole; farthest placeable point %.2f um from an island (at %s, %d points)" \
+  $level $found [dict size $expected] [dict size $islands] [llength $whole] $worst $worst_at $points]
+dict for {master count} $counts { puts "  $master $count" }
+if {$failures} {
+  error "$level: $failures spare-cell failures"
+}
+puts "ok $level: every spare present, at its island, fixed, tied, unloaded and outside the chains, within $bound um of every placeable point"

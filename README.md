@@ -43,12 +43,13 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit c0b39be took 17 minutes on an otherwise idle machine (35 minutes beside other runs in an earlier trial) |
 | `make model` | the protocol models, outside CI |
 | `make -j 2 signoff` | every level to GDS, its hand-off views, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed) and the project's checks on the final layouts, outside CI; `RELEASE=1` applies the release bars |
-| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode and chain maps |
-| `make views-commit` | copies the small views (LEF, Liberty, SDC, chain maps) into `views/`, which sign-off compares with the build |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode, chain maps and spare-cell maps |
+| `make views-commit` | copies the small views (LEF, Liberty, SDC, chain maps, spare-cell maps) into `views/`, which sign-off compares with the build |
 | `make bench-sim`, `make xcheck` | the bench's runs and the four-state reset check in the project's simulator |
 | `make scan-sim` | the shift simulation through all 40 chains |
 | `make flat-timing`, `make clock-check`, `make slvt-share` | timing, clock figures and SLVT share across the hierarchy |
 | `make ir-drop`, `make utilization` | static drop at 1.25 times each mode's peak with both levels added, and each level's outline and utilization |
+| `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), the check seen failing on a removed island and a floating input, and pictures with the islands marked |
 | `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, every port of each view SDC timed without the sign-off helper against the project's constraints, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
 | `make reports` | timing of each level and of the flat block in every mode at SS and FF, and the drop, with a summary, in `build/reports/` |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
