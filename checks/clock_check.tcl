@@ -14,17 +14,11 @@ if {$clocks ne "propagated"} {
 
 # Early and late clock arrival at each flop, in ps after the source edge of its clock. Macros and
 # clock gates are no sinks of the tree.
-# The spare flops have their clocks tied low and are counted apart.
 set latency {}
 set flops {}
-set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property $pin instance]
   if {[get_property $cell is_clock_gate] || [string match fakeram* [get_property $cell ref_name]]} continue
-  if {[regexp {^(u_lane\d/)?spare_} [get_full_name $cell]]} {
-    incr spares
-    continue
-  }
   lappend flops $pin
   dict set latency $pin {}
   set vertex [lindex [$pin vertices] 0]
@@ -42,8 +36,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     $paths finish
   }
 }
-
-puts $rows "note\t$spares spare flops, their clocks tied low, are left out"
 
 if {$mode eq "func"} {
   set latest ""

@@ -27,13 +27,23 @@ set rows [open $::env(ROWS).part w]
 puts $rows [join {level mode rail "drop (mV)" "drop (%)" "power (mW)" "worst at"} \t]
 
 # registers
+# The spare flops, their inputs tied low, never change state.
 set flops {}
+set spares {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property $cell is_clock_gate] || [regexp {^(fakeram|iris_lane)} [get_property $cell ref_name]]} continue
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spares $cell
+    continue
+  }
   lappend flops $cell
 }
 if {![llength $flops]} {
   error "no flops in $::env(ODB)"
+}
+if {[llength $spares]} {
+  set_power_activity -pins [get_pins -of_objects $spares -filter "direction == output"] -activity 0
+  puts $rows "note\t$level $mode: [llength $spares] spare flops held still"
 }
 
 # register activity

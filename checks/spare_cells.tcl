@@ -53,8 +53,9 @@ while {[gets $map line] >= 0} {
 close $map
 if {![dict size $chained]} { error "$::env(CHAIN_MAP) lists no flop" }
 
-# Every spare stands within 10 um of its island's centre, fixed, as planned; every input is tied
-# to its island's tie cells and no output has a load.
+# Every spare stands within 10 um of its island's centre, fixed, as planned. Every input is tied
+# to its island's tie cells, the flops' clocks aside, which hang on the level's clock tree, and no
+# output has a load.
 set island_radius 10.0
 set found 0
 set present [dict create]
@@ -85,9 +86,10 @@ foreach inst [$block getInsts] {
   if {[dict exists $chained $name]} {
     fail "$name is in a scan chain"
   }
+  set kind [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
     set pin "$name/[$mterm getName]"
     set net [$iterm getNet]
     if {[$mterm getIoType] eq "INPUT"} {
@@ -99,20 +101,20 @@ foreach inst [$block getInsts] {
       foreach other [$net getITerms] {
         if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [[$other getInst] getName] }
       }
-      if {[llength [$net getBTerms]] || $drivers ni [list [list spare_${island}_tielo] [list spare_${island}_tiehi]]} {
+      if {[string match SDFH* $kind] && [$mterm getName] eq "CLK"} {
+        if {[llength $drivers] != 1 || [string match spare_* $drivers] || [$net getSigType] ne "CLOCK"} {
+          fail "$pin is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers] : {nothing}}], not by the clock tree"
+        }
+      } elseif {[llength [$net getBTerms]] || $drivers ni [list [list spare_${island}_tielo] [list spare_${island}_tiehi]]} {
         fail "$pin is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers] : {nothing}}], not by a tie cell of island $island"
-      }
-      if {[$net getSigType] eq "CLOCK"} {
-        fail "$pin is on a clock net"
       }
     } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
       set loads {}
       foreach other [$net getITerms] {
         if {$other eq $iterm} continue
         set load [[$other getInst] getName]
-        if {![string match TIE* [[$inst getMaster] getName]] || ![string match spare_${island}_* $load]} {
-          lappend loads "$load/[[$other getMTerm] getName]"
-        }
+        if {[string match TIE* $kind] && [string match spare_${island}_* $load]} continue
+        lappend loads "$load/[[$other getMTerm] getName]"
       }
       foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
       if {[llength $loads]} {

@@ -487,10 +487,10 @@ its orientation and its island.
 Every input of a spare is tied to its island's tie-low net
 (``spare_<island>_low``, driven by ``spare_<island>_tielo``), and no output has
 a load. The tie-high cell (``spare_<island>_tiehi``) has its output open, for a
-change that needs a constant one. The spare flops (``SDFHx1``) have their
-clocks tied low and stand outside the scan chains and the clock tree. Every
-spare is placed fixed, and the combinational spares and the tie nets are marked
-do-not-touch.
+change that needs a constant one. The spare flops (``SDFHx1``) take their clock
+from a leaf of the level's clock tree, with D, SI and SE tied low, and stand
+outside the scan chains. Every spare is placed fixed, and the combinational
+spares and the tie nets are marked do-not-touch.
 
 A metal-only change takes a spare as follows.
 
@@ -501,14 +501,15 @@ A metal-only change takes a spare as follows.
 3. Route only the nets whose pins changed: start an incremental global route,
    destroy the wires of each touched net, end the incremental route, then run
    detailed routing and fill. The base layers stay as they are.
-4. A spare flop needs its clock from the nearest leaf buffer of its tree, and
-   the change must then be timed in every mode with the new sink.
+4. A spare flop already has its clock. Its data input, scan input and scan
+   enable move off the tie net, and the change is timed in every mode.
 5. Sign the level off again, with its ``[frozen]`` check keeping the base
    layers of the released layout.
 
 ``make spare-cells`` checks each final layout against its plan: every spare is
-present, within 10 um of its island's centre, fixed, tied and unloaded, outside
-the chains, and every row point lies within 25 um of a whole island.
+present, within 10 um of its island's centre, fixed, tied and unloaded, each
+flop clocked from the tree and outside the chains, and every row point lies
+within 25 um of a whole island.
 ``make spare-cells-selftest`` shows it failing on a lane with one island
 removed and on a spare with one input left floating.
 

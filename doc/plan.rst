@@ -1041,7 +1041,7 @@ The mix follows the cells that each level's final netlist uses most, all in
 RVT, the flavour of most of the logic, so that the spares add little leakage
 and none to the SLVT share. The library has no 2:1 multiplexer, so AO22 with
 an inverter on the select stands in for one. The flops are ``SDFHx1``, the
-level's register cell, with D, SI, SE and CLK tied low.
+level's register cell, with D, SI and SE tied low.
 
 .. list-table::
    :header-rows: 1
@@ -1085,13 +1085,18 @@ level's register cell, with D, SI, SE and CLK tied low.
      - 25
 
 Every input of a spare is tied to its island's tie-low net and no output has a
-load, so no spare switches. The spares are placed and fixed before global
-placement (instances ``spare_<island>_<n>`` and ``spare_<island>_tielo`` and
-``_tiehi``). Repair and buffer removal leave the combinational spares and the
-tie nets alone because both are marked do-not-touch. The flops carry no such
-mark, because the clock tree builder stops on a marked flop, and their fixed
-placement and tied clock keep them out of the tree. The chain stitcher skips
-every ``spare_`` flop.
+load, so no spare output switches. The flops' clocks are the one exception.
+They hang on the net that clocks most of the level's registers and become
+leaves of its clock tree, because the timer counts a flop whose clock is tied,
+or gated off by a tied clock gate, as unclocked, and sign-off's timing checks
+accept no unclocked register. Their clock pins therefore toggle, 28 flops in a
+lane and 56 at the top, while their data never changes. The spares are placed
+and fixed before global placement (instances ``spare_<island>_<n>``,
+``spare_<island>_tielo`` and ``_tiehi``). Repair and buffer removal leave the
+combinational spares and the tie nets alone because both are marked
+do-not-touch. The flops carry no such mark, because the clock tree builder
+stops on a marked flop, and their fixed placement keeps them in their islands.
+The chain stitcher skips every ``spare_`` flop.
 
 Verification
 ------------

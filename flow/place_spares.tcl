@@ -50,6 +50,25 @@ proc free_sites {row width west east} {
   return -1
 }
 
+# The spare flops take the clock of most of the level's registers, because the timer counts a
+# flop whose clock is tied or gated off by a tie as unclocked, and sign-off accepts no such register.
+set clock_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} { dict incr clock_loads [$net getName] }
+}
+set clock_net ""
+set most 0
+dict for {net_name count} $clock_loads {
+  if {$count > $most} {
+    set clock_net [$block findNet $net_name]
+    set most $count
+  }
+}
+if {$clock_net eq ""} { error "no register clock net for the spare flops" }
+puts "spare flops on [$clock_net getName], which clocks $most flops"
+
 # Each island fills a window 6 um wide around its centre, row by row outwards from the centre row.
 # The window is moved inside the row where the centre lies near the row's end.
 set half_window [expr {3 * $microns}]
@@ -105,13 +124,17 @@ foreach island $islands {
     }
     if {!$done} { error "spare island $name is full at [$inst getName]" }
 
-    # every input on the island's tie-low, outputs left open
+    # every other input on the island's tie-low, other outputs left open
+    set master_name [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
-      if {[$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [$mterm getName]
+      if {[string match SDFH* $master_name] && $pin eq "CLK"} {
+        $iterm connect $clock_net
+      } elseif {[$mterm getIoType] eq "INPUT"} {
         $iterm connect $low
-      } elseif {[string match TIELO* [[$inst getMaster] getName]]} {
+      } elseif {[string match TIELO* $master_name]} {
         $iterm connect $low
       }
     }
@@ -119,11 +142,11 @@ foreach island $islands {
   }
 }
 
-# Repair and buffer removal must leave the combinational spares and the tie nets alone. The
-# flops stay free of that mark, which stops the clock tree builder.
+# Repair and buffer removal must leave the combinational spares and the tie nets alone. The flops
+# stay free of that mark, which stops the clock tree builder.
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
-  if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+  if {![string match SDFH* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }

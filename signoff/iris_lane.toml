@@ -57,11 +57,6 @@ reason = "the lane's flops reset synchronously and its clock gates take scan_en,
 
 # power of the sustained FMA workload, as the top's bench runs it through every lane
 
-[[allow]]
-what = "undriven"
-names = ["spare_*.CLK"]
-reason = "the spare flops' clocks are tied low by their island's tie cell, so that no spare toggles until a metal-only change puts one into use"
-
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"

@@ -52,14 +52,6 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set text [read [set in [open $report]]]
 close $in
 puts $text
-
-# The spare flops have their clocks tied low, so they are the only unclocked registers allowed.
-set spares [regexp -all -line {^\s+spare_\S+/CLK$} $text]
-if {[regexp {There are (\d+) unclocked register/latch pins} $text -> unclocked] && $unclocked == $spares} {
-  regsub -all -line {^\s+spare_\S+/CLK\n} $text {} text
-  regsub {Warning: There are \d+ unclocked register/latch pins\.\n} $text {} text
-  puts "unclocked: the $spares clock pins of the spare flops, tied low"
-}
 if {[llength $unmatched] || [regexp -nocase {unconstrained|unclocked|no clock|loop} $text]} {
   error "constraints of $::env(SDC) leave gaps, see $report"
 }
