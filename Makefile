@@ -332,30 +332,49 @@ drc-windows:
 TOP_FINAL_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
 TOP_VIEW_FILES = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
   SDC=$(@D)/iris_vpu_views.sdc LANE_VIEWS=$(TOP_FINAL_VIEWS) OUT_DIR=$(@D)
-VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/view_sdc.py
-LANE_VIEW_SOURCES = $(addprefix $(LANE_RESULTS)/6_final.,gds odb v spef) $(LANE_RESULTS)/scan_chains.txt \
+VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/view_sdc.py flow/view_corner.tcl flow/view_parasitics.tcl
+LANE_VIEW_SOURCES = $(addprefix $(LANE_RESULTS)/6_final.,gds odb def v spef) $(LANE_RESULTS)/scan_chains.txt \
   $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib) \
   $(addprefix constraints/iris_lane_,func.sdc shift.sdc capture.sdc) $(VIEW_SDC_INPUTS) flow/spare_map.tcl
-TOP_VIEW_SOURCES = $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds odb v spef) $(TOP_FINAL_RESULTS)/scan_chains.txt \
-  $(LANE_RESULTS)/scan_chains.txt $(addprefix $(TOP_FINAL_VIEWS)/iris_lane_,SS.lib TT.lib FF.lib) \
+TOP_VIEW_SOURCES = $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds odb def v spef) $(TOP_FINAL_RESULTS)/scan_chains.txt \
+  $(LANE_RESULTS)/scan_chains.txt $(TOP_FINAL_VIEWS)/iris_lane.lef $(addprefix $(TOP_FINAL_VIEWS)/iris_lane_,SS.lib TT.lib FF.lib) \
   $(addprefix constraints/iris_vpu_,func.sdc shift.sdc capture.sdc) flow/iris_vpu/final_views.tcl flow/chain_map.py \
   $(VIEW_SDC_INPUTS) flow/spare_map.tcl
 
-# $(call view_sdc,LEVEL,MODE,ODB,SPEF,LANE_VIEWS): the mode's constraints as plain SDC for the view
-# Each mean clock arrival is written out as the register clock pin that the helper picks on the final
-# layout with SS and FF loaded together, so that one pin serves both corners.
-define view_sdc
-	$(call layout_script,flow/view_sdc.tcl,$(@D)/$(1)_$(2)_sdc.log,SDC=constraints/$(1)_$(2).sdc ODB=$(3) SPEF=$(4) \
-	  $(if $(5),LANE_VIEWS=$(5)) REFERENCES=$(@D)/$(1)_$(2).references)
-	python3 flow/view_sdc.py constraints/$(1)_$(2).sdc $(@D)/$(1)_$(2).references -o $(@D)/$(1)_$(2).sdc
-	rm $(@D)/$(1)_$(2).references
+# $(call timer_script,SCRIPT,LOG,VARIABLES): one session of OpenROAD's timer, which sign-off runs
+# The router's timer picked other registers than sign-off on the same layout and extraction, so the
+# mean arrivals of the view SDCs are measured, and checked, in OpenROAD.
+TIMER ?= openroad
+define timer_script
+	env $(3) $(TIMER) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { grep -E "^(FAIL|Error)" $(2) || tail -20 $(2); exit 1; }
 endef
 
-# $(call view_sdcs,LEVEL,ODB,SPEF,LANE_VIEWS): every mode's
+# view SDCs: the constraints of each mode as plain SDC, one file for each corner
+# Each mean clock arrival is written out as the register clock pin that the helper picks with that
+# corner alone loaded, on an extraction with the kit's via resistances, as sign-off times it. The
+# register moves from corner to corner, so one pin for several corners misses some of them.
+VIEW_MODES = func shift capture
+VIEW_CORNERS = SS TT FF
+view_sdc_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc))
+view_layout.iris_lane = DEF=$(LANE_RESULTS)/6_final.def
+view_layout.iris_vpu = DEF=$(TOP_FINAL_RESULTS)/6_final.def LANE_LEF=$(TOP_FINAL_VIEWS)/iris_lane.lef LANE_VIEWS=$(TOP_FINAL_VIEWS)
+
+# $(call view_sdcs,LEVEL): the extraction, then every mode and corner, four sessions at a time
 define view_sdcs
-	$(foreach mode,func shift capture,
-	$(call view_sdc,$(1),$(mode),$(2),$(3),$(4)))
+	$(call timer_script,flow/view_parasitics.tcl,$(@D)/$(1)_rcx.log,$(view_layout.$(1)) SPEF=$(@D)/$(1)_rcx.spef)
+	$(MAKE) --no-print-directory -j 4 THREADS=1 $(call view_sdc_files,$(1))
 endef
+
+# a view SDC's name is LEVEL_MODE_CORNER.sdc
+view_sdc_level = $(notdir $(*D))
+view_sdc_part = $(word $(1),$(subst _, ,$(patsubst $(view_sdc_level)_%,%,$(*F))))
+$(VIEWS)/%.sdc:
+	$(call timer_script,flow/view_sdc.tcl,$(basename $@)_sdc.log,CORNER=$(call view_sdc_part,2) \
+	  SDC=constraints/$(view_sdc_level)_$(call view_sdc_part,1).sdc $(view_layout.$(view_sdc_level)) \
+	  SPEF=$(@D)/$(view_sdc_level)_rcx.spef REFERENCES=$(basename $@).references)
+	python3 flow/view_sdc.py constraints/$(view_sdc_level)_$(call view_sdc_part,1).sdc $(basename $@).references \
+	  --corner $(call view_sdc_part,2) -o $@
+	rm $(basename $@).references
 
 # $(call view_headers,LEVEL,GENERATOR,NAME): the abstract and timing views named with their generator
 define view_headers
@@ -385,7 +404,7 @@ $(VIEWS)/iris_lane/iris_lane.gds: $(VIEWS)/iris_lane.inputs
 	cp $(LANE_RESULTS)/6_final.v $(@D)/iris_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(@D)/iris_lane.spef
 	cp $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_lane_scan_chains.txt
-	$(call view_sdcs,iris_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef)
+	$(call view_sdcs,iris_lane)
 	$(call view_headers,iris_lane,flow/iris_lane/final_views.tcl,lane)
 	sed -i '1i # written by flow/iris_lane/place_scan_chains.tcl at placement (make views)' $(@D)/iris_lane_scan_chains.txt
 	$(call spare_map,iris_lane,$(LANE_RESULTS)/6_final.odb,lane)
@@ -402,7 +421,7 @@ $(VIEWS)/iris_vpu/iris_vpu.gds: $(VIEWS)/iris_vpu.inputs
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/iris_vpu.spef
 	python3 flow/chain_map.py $(TOP_FINAL_RESULTS)/scan_chains.txt $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_vpu_scan_chains.txt
 	$(call spare_map,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,top)
-	$(call view_sdcs,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_FINAL_RESULTS)/6_final.spef,$(TOP_FINAL_VIEWS))
+	$(call view_sdcs,iris_vpu)
 	$(call view_headers,iris_vpu,flow/iris_vpu/final_views.tcl,top)
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
 	cp $< $(@D)/sources.sha256
@@ -415,8 +434,8 @@ views: $(VIEWS)/iris_lane/iris_lane.gds $(VIEWS)/iris_vpu/iris_vpu.gds
 COMMITTED_VIEWS = views
 COMMITTED_VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(level)/$(level).lef \
   $(foreach corner,SS TT FF,$(level)/$(level)_$(corner).lib) \
-  $(foreach mode,func shift capture,$(level)/$(level)_$(mode).sdc) $(level)/$(level)_scan_chains.txt \
-  $(level)/$(level)_spares.txt)
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc)) \
+  $(level)/$(level)_scan_chains.txt $(level)/$(level)_spares.txt)
 
 views-commit: views
 	mkdir -p $(COMMITTED_VIEWS)/iris_lane $(COMMITTED_VIEWS)/iris_vpu

@@ -6,8 +6,8 @@ VIEW_LANE = $(VIEWS)/iris_lane
 VIEW_TOP = $(VIEWS)/iris_vpu
 
 # The top on the lane's views must agree with flat timing within 6 ps. Both sessions read the view
-# SDC, so both count each budget from the same register, and what remains comes from the lane's
-# model arcs (0.7 ps on the TR11 views).
+# SDC of their corner, so both count each budget from the same register, and what remains comes from
+# the lane's model arcs (0.7 ps on the TR11 views).
 VIEW_TOLERANCE_PS ?= 6
 
 VIEW_CHECKS = fresh timing sdc liberty_top liberty_lane lef_lane lef_top chains scan
@@ -15,7 +15,8 @@ VIEW_ESTIMATES = timing liberty_top liberty_lane
 
 # every view that the checks read, and the hashes of the sources each level's views were written from
 VIEW_FILES = $(foreach level,iris_lane iris_vpu,$(addprefix $(VIEWS)/$(level)/$(level),.lef .v .spef \
-  $(foreach corner,SS TT FF,_$(corner).lib) $(foreach mode,func shift capture,_$(mode).sdc) _scan_chains.txt _spares.txt))
+  $(foreach corner,SS TT FF,_$(corner).lib) _scan_chains.txt _spares.txt _rcx.spef) \
+  $(call view_sdc_files,$(level)))
 VIEW_MANIFESTS = $(VIEW_LANE)/sources.sha256 $(VIEW_TOP)/sources.sha256
 
 # The checks run again when the content of a view, of a source of the views or of a check changes,
@@ -28,7 +29,7 @@ VIEW_CHECK_INPUTS = $(VIEW_FILES) $(VIEW_MANIFESTS) $(LANE_VIEW_SOURCES) $(TOP_V
 # $(call view_timing,SETUP,CORNER,LANE_LIB,ROWS): worst slack of the top on the lane's view, or flat
 define view_timing
 	-$(call layout_script,checks/view_timing.tcl,$(basename $(4)).log,SETUP=$(1) CORNER=$(2) LANE_LIB=$(3) \
-	  SDC=$(VIEW_TOP)/iris_vpu_func.sdc TOP_NETLIST=$(VIEW_TOP)/iris_vpu.v TOP_SPEF=$(VIEW_TOP)/iris_vpu.spef \
+	  SDC=$(VIEW_TOP)/iris_vpu_func_$(2).sdc TOP_NETLIST=$(VIEW_TOP)/iris_vpu.v TOP_SPEF=$(VIEW_TOP)/iris_vpu.spef \
 	  LANE_NETLIST=$(VIEW_LANE)/iris_lane.v LANE_SPEF=$(VIEW_LANE)/iris_lane.spef ROWS=$(4))
 endef
 
@@ -51,33 +52,31 @@ view_scan_sim = $(MAKE) --no-print-directory scan-sim SCAN_BUILD=$(1)/scan SCAN_
   SCAN_LANE_NETLIST=$(VIEW_LANE)/iris_lane.v SCAN_TOP_NETLIST=$(VIEW_TOP)/iris_vpu.v \
   SCAN_TOP_MAP=$(1)/top_chains.txt SCAN_LANE_MAP=$(1)/lane_chains.txt > $(1)/scan_sim.log 2>&1
 
-# each mode's view SDC against the project's constraints, port by port, at SS and FF
-# The view is timed one corner a session without the helper. The project's constraints are timed
-# with both corners loaded, as the view's pins were picked, and both then time the same pins, so
-# they must agree to 0.01 ps, ten times the rounding of the written slacks. Another pin moved some
-# slacks by as little as 0.04 ps, so the limit must stay below that.
-# The project's constraints are also timed one corner a session, as sign-off loads them, where the
-# helper can pick another pin at each corner. That difference is reported without a limit.
+# each view SDC against the project's constraints, port by port, in a session of its corner alone
+# Both sessions load the corner as the view's pins were picked, so both time the same pins and must
+# agree to 0.01 ps, ten times the rounding of the written slacks. Another pin moved some slacks by as
+# little as 0.04 ps, so the limit must stay below that.
+# The helper's sessions take one to three minutes each, so TT is checked only on request
+# (VIEW_SDC_CORNERS="SS TT FF").
 VIEW_SDC_TOLERANCE_PS ?= 0.01
-VIEW_SDC_MODES = func shift capture
-VIEW_SDC_RUNS = $(foreach level,iris_lane iris_vpu,$(foreach mode,$(VIEW_SDC_MODES), \
-  $(level).$(mode).view.SS $(level).$(mode).view.FF $(level).$(mode).project.SS-FF \
-  $(level).$(mode).signoff.SS $(level).$(mode).signoff.FF))
+VIEW_SDC_CORNERS ?= SS FF
+VIEW_SDC_RUNS = $(foreach level,iris_lane iris_vpu,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS), \
+  $(level).$(mode).view.$(corner) $(level).$(mode).project.$(corner))))
 VIEW_SDC_ROWS = $(addprefix $(VIEWS_CHECK)/sdc/,$(addsuffix .rows,$(VIEW_SDC_RUNS)))
-VIEW_SDC_FILES = $(foreach level,iris_lane iris_vpu,$(foreach mode,$(VIEW_SDC_MODES),$(VIEWS)/$(level)/$(level)_$(mode).sdc))
-view_sdc_layout.iris_lane = ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef
-view_sdc_layout.iris_vpu = ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef LANE_VIEWS=$(VIEW_LANE)
+VIEW_SDC_FILES = $(foreach level,iris_lane iris_vpu,$(call view_sdc_files,$(level)))
 
-# a run's name is LEVEL.MODE.CONSTRAINTS.CORNERS, with the corners joined by a dash
+# a run's name is LEVEL.MODE.CONSTRAINTS.CORNER
 view_sdc_run = $(word $(1),$(subst ., ,$*))
+view_sdc_file.view = $(VIEWS)/$(call view_sdc_run,1)/$(call view_sdc_run,1)_$(call view_sdc_run,2)_$(call view_sdc_run,4).sdc
+view_sdc_file.project = constraints/$(call view_sdc_run,1)_$(call view_sdc_run,2).sdc
 $(VIEWS_CHECK)/sdc/%.rows:
 	@mkdir -p $(@D)
-	$(call layout_script,checks/view_sdc_timing.tcl,$(basename $@).log,LEVEL=$(call view_sdc_run,1) MODE=$(call view_sdc_run,2) \
-	  CONSTRAINTS=$(call view_sdc_run,3) CORNERS="$(subst -, ,$(call view_sdc_run,4))" $(view_sdc_layout.$(call view_sdc_run,1)) \
-	  SDC=$(if $(filter view,$(call view_sdc_run,3)),$(VIEWS)/$(call view_sdc_run,1),constraints)/$(call view_sdc_run,1)_$(call view_sdc_run,2).sdc ROWS=$@)
+	$(call timer_script,checks/view_sdc_timing.tcl,$(basename $@).log,LEVEL=$(call view_sdc_run,1) MODE=$(call view_sdc_run,2) \
+	  CONSTRAINTS=$(call view_sdc_run,3) CORNER=$(call view_sdc_run,4) $(view_layout.$(call view_sdc_run,1)) \
+	  SPEF=$(VIEWS)/$(call view_sdc_run,1)/$(call view_sdc_run,1)_rcx.spef SDC=$(view_sdc_file.$(call view_sdc_run,3)) ROWS=$@)
 
-# $(call view_sdc_check,ROWS,SDC_FILES,RESULT)
-view_sdc_check = python3 checks/views_check.py sdc $(1) $(addprefix --sdc ,$(2)) --corner SS --corner FF \
+# $(call view_sdc_check,ROWS,SDC_FILES,RESULT,CORNERS)
+view_sdc_check = python3 checks/views_check.py sdc $(1) $(addprefix --sdc ,$(2)) $(addprefix --corner ,$(4)) \
   --tolerance $(VIEW_SDC_TOLERANCE_PS) -o $(3)
 
 $(VIEWS_CHECK).inputs: FORCE
@@ -95,7 +94,7 @@ $(VIEWS_CHECK)/passed: $(VIEWS_CHECK).inputs
 	-python3 checks/views_check.py timing $(VIEW_TIMING_ROWS) --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEWS_CHECK)/timing.result
 
 	-$(MAKE) --no-print-directory -k -j 4 THREADS=1 $(VIEW_SDC_ROWS)
-	-$(call view_sdc_check,$(VIEW_SDC_ROWS),$(VIEW_SDC_FILES),$(VIEWS_CHECK)/sdc.result)
+	-$(call view_sdc_check,$(VIEW_SDC_ROWS),$(VIEW_SDC_FILES),$(VIEWS_CHECK)/sdc.result,$(VIEW_SDC_CORNERS))
 
 	-$(call view_liberty,iris_vpu,$(VIEW_TOP)/iris_vpu_FF.lib,$(VIEWS_CHECK)/liberty_top.result,clk ring_clk)
 	-$(call view_liberty,iris_lane,$(VIEW_LANE)/iris_lane_FF.lib,$(VIEWS_CHECK)/liberty_lane.result,clk)
@@ -119,7 +118,8 @@ views-check: $(VIEWS_CHECK)/passed
 
 # each check must fail on one bad input: a lane view of the wrong corner, an FF view with the slow
 # clock-to-output, a pin moved by one track, a chain one flop short, a missing session, a view SDC
-# that still calls the helper and views written from another layout
+# that still calls the helper, a view SDC whose pins were picked at another corner and views written
+# from another layout
 # Each case changes one thing in a copy of the checked views.
 VIEW_SELFTEST = $(VIEWS_CHECK)/selftest
 
@@ -139,9 +139,17 @@ views-check-selftest:
 	$(call view_must_fail,wrong_corner,python3 checks/views_check.py timing $(VIEW_SELFTEST)/wrong_corner_views_FF.rows \
 	  $(VIEWS_CHECK)/timing_flat_FF.rows --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEW_SELFTEST)/wrong_corner.result,FAIL hold .* against)
 	sed 's/-clock clk -reference_pin \[get_pins {[^}]*}\]/{*}[at_mean_arrival clk]/' \
-	  $(VIEW_LANE)/iris_lane_func.sdc > $(VIEW_SELFTEST)/iris_lane_func.sdc
+	  $(VIEW_LANE)/iris_lane_func_SS.sdc > $(VIEW_SELFTEST)/iris_lane_func_SS.sdc
 	$(call view_must_fail,helper_left,$(call view_sdc_check,$(filter $(VIEWS_CHECK)/sdc/iris_lane.func.%,$(VIEW_SDC_ROWS)), \
-	  $(VIEW_SELFTEST)/iris_lane_func.sdc,$(VIEW_SELFTEST)/helper_left.result),names at_mean_arrival)
+	  $(VIEW_SELFTEST)/iris_lane_func_SS.sdc,$(VIEW_SELFTEST)/helper_left.result,$(VIEW_SDC_CORNERS)),names at_mean_arrival)
+
+	sed '1s/ FF/ SS/g' $(VIEW_LANE)/iris_lane_func_FF.sdc > $(VIEW_SELFTEST)/iris_lane_func_SS.sdc
+	$(call timer_script,checks/view_sdc_timing.tcl,$(VIEW_SELFTEST)/other_corner_view.log,LEVEL=iris_lane MODE=func \
+	  CONSTRAINTS=view CORNER=SS $(view_layout.iris_lane) SPEF=$(VIEW_LANE)/iris_lane_rcx.spef \
+	  SDC=$(VIEW_SELFTEST)/iris_lane_func_SS.sdc ROWS=$(VIEW_SELFTEST)/other_corner_view.rows)
+	$(call view_must_fail,other_corner,$(call view_sdc_check,$(VIEW_SELFTEST)/other_corner_view.rows \
+	  $(VIEWS_CHECK)/sdc/iris_lane.func.project.SS.rows,$(VIEW_SELFTEST)/iris_lane_func_SS.sdc, \
+	  $(VIEW_SELFTEST)/other_corner.result,SS),FAIL iris_lane func SS (setup|hold): .* against)
 	$(call view_must_fail,missing_session,python3 checks/views_check.py timing $(VIEW_SELFTEST)/missing.rows \
 	  $(VIEWS_CHECK)/timing_flat_FF.rows --tolerance $(VIEW_TOLERANCE_PS) -o $(VIEW_SELFTEST)/missing_session.result,no result in)
 
@@ -161,6 +169,6 @@ views-check-selftest:
 	awk 'NR == 1 { $$1 = sprintf("%064d", 0) } { print }' $(VIEW_LANE)/sources.sha256 > $(VIEW_SELFTEST)/sources.sha256
 	$(call view_must_fail,stale_view,python3 checks/views_check.py fresh --manifest $(VIEW_SELFTEST)/sources.sha256 \
 	  -o $(VIEW_SELFTEST)/stale_view.result,6_final.gds has changed since the views)
-	@echo "views-check-selftest: pass (the checks failed on all eight)"
+	@echo "views-check-selftest: pass (the checks failed on all nine)"
 
 .PHONY: views-check views-check-selftest

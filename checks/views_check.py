@@ -629,7 +629,7 @@ def read_port_rows(path):
         raise SystemExit(f"{path}: no header")
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 7 or fields[2] not in ("view", "project", "signoff"):
+        if len(fields) != 7 or fields[2] not in ("view", "project"):
             raise SystemExit(f"{path}:{number}: unparsed row")
         for slack in fields[5:]:
             if slack != "-" and not re.fullmatch(r"-?\d+\.\d+", slack):
@@ -641,18 +641,18 @@ def read_port_rows(path):
     return rows
 
 
-def largest_difference(rows, first, second, key, failures):
-    ports = sorted(port for (constraints, *rest, port) in rows if constraints == first and tuple(rest) == key)
-    others = {port for (constraints, *rest, port) in rows if constraints == second and tuple(rest) == key}
+def largest_difference(rows, key, failures):
+    ports = sorted(port for (constraints, *rest, port) in rows if constraints == "view" and tuple(rest) == key)
+    others = {port for (constraints, *rest, port) in rows if constraints == "project" and tuple(rest) == key}
     if set(ports) != others:
-        failures.append(f"{' '.join(key)}: {first} and {second} time different ports")
+        failures.append(f"{' '.join(key)}: the view and the project's constraints time different ports")
     largest = {"setup": (0.0, "-"), "hold": (0.0, "-")}
     for port in ports:
         if port not in others:
             continue
-        for check, one, other in zip(("setup", "hold"), rows[(first, *key, port)], rows[(second, *key, port)]):
+        for check, one, other in zip(("setup", "hold"), rows[("view", *key, port)], rows[("project", *key, port)]):
             if (one is None) != (other is None):
-                failures.append(f"{' '.join(key)} {port}: {check} timed under {first if other is None else second} only")
+                failures.append(f"{' '.join(key)} {port}: {check} timed under {'view' if other is None else 'project'} only")
             elif one is not None and abs(one - other) > abs(largest[check][0]):
                 largest[check] = (one - other, port)
     return largest, len(ports)
@@ -666,8 +666,11 @@ def check_sdc(args):
             failures.append(f"no view constraints {path}")
             continue
         lines = Path(path).read_text().splitlines()
+        corner = Path(path).stem.rsplit("_", 1)[-1]
         if not lines or not lines[0].startswith("# written by "):
             failures.append(f"{path}: the first line does not name its generator")
+        elif f" for corner {corner}," not in lines[0]:
+            failures.append(f"{path}: the first line does not name corner {corner}")
         for number, line in enumerate(lines, 1):
             found = HELPER_WORDS.search(line)
             if found:
@@ -680,24 +683,22 @@ def check_sdc(args):
             continue
         rows.update(read_port_rows(path))
 
-    keys = sorted({tuple(key[1:4]) for key in rows if key[0] == "view"})
+    keys = sorted({tuple(key[1:4]) for key in rows})
     for key in keys:
-        largest, ports = largest_difference(rows, "view", "project", key, failures)
+        if {constraints for (constraints, *rest, _) in rows if tuple(rest) == key} != {"view", "project"}:
+            continue
+        largest, ports = largest_difference(rows, key, failures)
         for check, (difference, port) in largest.items():
-            line = (f"{' '.join(key)} {check}: {ports} ports, view against the project's constraints "
+            line = (f"{' '.join(key)} {check}: {ports} ports, view against the project's constraints at {key[2]} alone "
                     f"{difference:+.3f} ps at most ({port}), against {args.tolerance:g}")
             (measured if abs(difference) <= args.tolerance else failures).append(line)
-        if any(row[0] == "signoff" and tuple(row[1:4]) == key for row in rows):
-            largest, _ = largest_difference(rows, "view", "signoff", key, failures)
-            for check, (difference, port) in largest.items():
-                measured.append(f"{' '.join(key)} {check}: view against one corner alone, as sign-off loads it, "
-                                f"{difference:+.3f} ps at most ({port}), for information")
     if not keys:
         failures.append("no view timing rows")
     for level, mode in sorted({key[:2] for key in keys}):
         for corner in args.corner:
-            if (level, mode, corner) not in keys:
-                failures.append(f"{level} {mode} {corner}: not timed on the view's constraints")
+            for constraints in ("view", "project"):
+                if not any(key[:4] == (constraints, level, mode, corner) for key in rows):
+                    failures.append(f"{level} {mode} {corner}: not timed on the {constraints}'s constraints")
     return finish(args.output, "sdc", failures, measured)
 
 

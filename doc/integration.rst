@@ -318,24 +318,47 @@ follows (``make reports``, run RL1).
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
 
-The hand-off views carry each mode's constraints as plain SDC, which any timing
-tool can read. ``make views`` writes them from the project's constraints and
-the final layout of each level. Each mean clock arrival is written out as
-``-clock`` with ``-reference_pin`` on the register clock pin whose latency is
-nearest the mean at SS and at FF together, and every variable and loop is
-expanded. The first line of each file names its generator.
+The hand-off views carry the constraints of each mode as plain SDC, which any
+timing tool can read, in one file for each corner. ``make views`` writes them
+from the project's constraints and the final layout of each level. Each mean
+clock arrival is written out as ``-clock`` with ``-reference_pin`` on the
+register clock pin that is nearest the mean in a session with that corner
+alone loaded, as sign-off loads it. That session reads the kit's Liberty of the
+corner, at the top the lane's Liberty view of the same corner, and an
+extraction with the kit's via resistances. Every variable and loop is expanded,
+and the first line of each file names its generator and its corner.
 
-``make views-check`` times every port of each view SDC at SS and at FF, one
-corner a session, and compares the worst setup and hold slack of each port with
-the project's constraints timed on the same layout with both corners loaded.
-The two must agree within 0.01 ps. The check also fails on a view SDC that still
-names ``source`` or the mean arrival commands. Sign-off times one corner a
-session, so its reference pin can differ at each corner. The check reports that
-difference for each mode and corner but sets no limit on it. On the final
-layouts (run RL1) the view SDC is up to 19.8 ps tighter than sign-off's pins
-in the lane at SS and up to 5.4 ps looser at FF, and at the top up to 17.3 ps
-looser at SS and 9.9 ps looser at FF, mostly from the clock reconvergence
-credit that each reference pin shares with the paths.
+Each SDC must be timed with the Liberty of its own corner, because each budget
+counts from the register nearest the mean clock arrival at that corner, and
+that register moves from corner to corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - corner
+     - Liberty
+     - SDC
+   * - SS
+     - the kit's SS cells, ``iris_lane_SS.lib``, ``iris_vpu_SS.lib``
+     - ``iris_lane_MODE_SS.sdc``, ``iris_vpu_MODE_SS.sdc``
+   * - TT
+     - the kit's TT cells, ``iris_lane_TT.lib``, ``iris_vpu_TT.lib``
+     - ``iris_lane_MODE_TT.sdc``, ``iris_vpu_MODE_TT.sdc``
+   * - FF
+     - the kit's FF cells, ``iris_lane_FF.lib``, ``iris_vpu_FF.lib``
+     - ``iris_lane_MODE_FF.sdc``, ``iris_vpu_MODE_FF.sdc``
+
+``make views-check`` times every port of each view SDC in a session of its
+corner alone, at SS and FF (TT on request), and compares the worst setup and hold slack of
+each port with the project's constraints timed in a session loaded the same
+way. The two must agree within 0.01 ps. The check also fails on a view SDC that
+still names ``source`` or the mean arrival commands, or whose first line does
+not name its corner. These sessions and their extraction run in OpenROAD,
+which sign-off runs, because the router's timer picked other registers than
+sign-off on the same layout and parasitics. A single file whose registers were
+picked with SS and FF loaded together missed these sessions by up to 2.5 ps in
+the lane's ``func`` mode at SS.
 
 Resets
 ------
@@ -543,8 +566,12 @@ record gives the checksum of each.
      - netlist, the lanes as instances of ``iris_lane``
    * - ``iris_vpu.spef``
      - extraction of the top's own wires
-   * - ``iris_vpu_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - constraints of each mode
+   * - ``iris_vpu_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``, and alike for
+       ``shift`` and ``capture``
+     - constraints of each mode, one file for each corner
+   * - ``iris_vpu_rcx.spef``
+     - extraction with the kit's via resistances, on which the registers of
+       the SDCs were picked (build product only)
    * - ``iris_vpu_scan_chains.txt``
      - chain map of the whole block
    * - ``iris_vpu_spares.txt``
@@ -556,8 +583,8 @@ once as integration would use it: the top timed on the lane's Liberty agrees
 with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
-the shift simulation. Both timing sessions read the view SDC, so both count
-every budget from the same register, and on the views of run RL1 the
+the shift simulation. Both timing sessions read the view SDC of their corner,
+so both count every budget from the same register, and on the views of run RL1 the
 largest difference was -0.7 ps (setup out of the lanes at SS). With the
 helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
 helper takes the register nearest the mean arrival of the registers that a

@@ -77,6 +77,7 @@ def commands(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("sdc")
 parser.add_argument("references", help="the session's answers of at_mean_arrival, one a line: clock, tab, pin")
+parser.add_argument("--corner", required=True, help="the one corner that the session loaded")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -87,7 +88,8 @@ if any(len(answer) != 2 for answer in answers):
     raise SystemExit(f"{args.references}: unparsed line")
 tcl.call("set", "answers", tuple(tuple(answer) for answer in answers))
 
-out = [f"# written by flow/view_sdc.py from {args.sdc}, with the reference pins of the final layout"]
+out = [f"# written by flow/view_sdc.py from {args.sdc} for corner {args.corner}, "
+       f"with the reference pins of the final layout at {args.corner} alone"]
 blank = False
 for number, text, is_command in commands(Path(args.sdc).read_text()):
     if not is_command:

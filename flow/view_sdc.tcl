@@ -1,21 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-# both corners of the budgets, so that each pin is the one nearest the mean at SS and at FF
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
-    }
-    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-  if {[info exists ::env(LANE_VIEWS)]} {
-    read_liberty -corner $corner $::env(LANE_VIEWS)/iris_lane_$corner.lib
-  }
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] view_corner.tcl]
 
 set ::clock_tree_built 1
 
@@ -28,7 +11,7 @@ proc at_mean_arrival_recorded {clock} {
   set at [lsearch -exact $words -reference_pin]
   set pin [expr {$at < 0 ? "" : [get_full_name [lindex $words $at+1]]}]
   puts $::references [join [list $clock $pin] \t]
-  puts "at_mean_arrival $clock: [expr {$pin eq "" ? "no register" : $pin}]"
+  puts "at_mean_arrival $clock at $::corner: [expr {$pin eq "" ? "no register" : $pin}]"
   return $words
 }
 proc wrap_helper {command args} {

@@ -1,0 +1,36 @@
+# written by flow/view_sdc.py from constraints/iris_lane_capture.sdc for corner SS, with the reference pins of the final layout at SS alone
+
+# group test clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# test controls
+# Capture holds test mode high and the scan enable low for the capture pulse.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# outside driver and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so its delays get twice the margin of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# every functional port, against the tester's budget
+set_input_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -max 3000 [get_ports {iss_* ld_* rst cfg_rm*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -min 0 [get_ports {iss_* ld_* rst cfg_rm*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -max 3000 [get_ports {wb_* crd_* st_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -min 0 [get_ports {wb_* crd_* st_*}]
+
+# scan data
+set_input_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_load_buffer.beat_data[1]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
