@@ -21,6 +21,12 @@ proc load_modes {} {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
     source $constraints/iris_vpu_$mode.sdc
+
+    # Flat timing counts the test budgets from the mean arrival over the lanes' registers too,
+    # whose clock comes later than the top's own. The ring's outputs, which start at registers on
+    # the early ring branch, came out 21 ps short of hold there at FF in capture, and still 0.9 ps
+    # short after a repair 30 ps beyond their budget, so they are repaired 45 ps beyond it.
+    set_output_delay {*}$tester -min -45 [get_ports ring_out_* -filter "direction == output"]
   }
 
   # The lanes' scan inputs of groups 1 to 3 count from a lane's clock pin. After a repair with the
