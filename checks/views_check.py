@@ -619,7 +619,8 @@ def summary(args):
 
 # sdc: the view's plain constraints against the project's, port by port
 
-HELPER_WORDS = re.compile(r"\b(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
+# the helper's commands, where a command stands: not inside a name such as u_pib.source[14]
+HELPER_WORDS = re.compile(r"(?:^|\[|;)\s*(source|at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
 
 
 def read_port_rows(path):
