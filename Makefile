@@ -605,7 +605,7 @@ spare-cells-selftest:
 spare-pictures:
 	mkdir -p $(SPARE_DIR)
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE_RESULTS)/6_final.def MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  RESOLUTION=0.1 PICTURE=$(SPARE_DIR)/iris_lane_spares.png \
+	  RESOLUTION=0.2 PICTURE=$(SPARE_DIR)/iris_lane_spares.png \
 	  openroad -exit -no_splash -threads $(THREADS) flow/spare_picture.tcl > $(SPARE_DIR)/picture_lane.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(LANE_VIEWS)/iris_lane.lef \
 	  RESOLUTION=0.25 PICTURE=$(SPARE_DIR)/iris_vpu_spares.png \
