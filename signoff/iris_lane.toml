@@ -56,7 +56,6 @@ names = ["test_mode"]
 reason = "the lane's flops reset synchronously and its clock gates take scan_en, so test mode changes nothing inside the lane; the port keeps the lane's test interface the same as the top's"
 
 # power of the sustained FMA workload, as the top's bench runs it through every lane
-
 [power]
 mode = "func"
 workload = "+test=workload +seed=1"
