@@ -14,7 +14,9 @@ run that made it, as listed in Runs.
 This is release 1.0, commit a86b691. Both levels passed the whole sign-off
 with its release bars in every mode from one clean build of that commit (run
 RL1), and every figure below that this build measured names it. What remains
-open is listed at the end.
+open is listed at the end. The spare cells and the per-corner view SDCs belong
+to the layouts of run SP1, a development build toward release 1.1, and their
+figures name that run.
 
 Outline and pins
 ----------------
@@ -515,6 +517,13 @@ from a leaf of the level's clock tree, with D, SI and SE tied low, and stand
 outside the scan chains. Every spare is placed fixed, and the combinational
 spares and the tie nets are marked do-not-touch.
 
+.. figure:: images/iris_lane_spares.png
+   :width: 50%
+
+   The lane's final layout in run SP1, cells in grey, the five SRAM banks at
+   the sides and the 14 spare islands marked in green (``make spare-pictures``
+   also draws the top's 28).
+
 A metal-only change takes a spare as follows.
 
 1. Pick the nearest island that holds the cell, from the map.
@@ -617,7 +626,11 @@ release runs (RL1). The following are not met or rest on an estimate.
   Iris-VPU design review records (R15).
 - Two mutants survive that no port-level test can see: an inverted clock at
   one load-buffer slot's clock gate, and the column-2 test clock select,
-  which only shift shows.
+  which only shift shows. A checker bound to the clock gate cells catches the
+  first, but sign-off's design check refuses a bind in the bench (run M4).
+- In the layouts of run SP1 the spare flops take their clock from the tree,
+  because sign-off accepts no unclocked register, and flat capture hold at FF
+  is +0.15 ps at the ring outputs.
 - Every arc through an SRAM rests on the typical-only model, and the power
   and drop figures on the SRAMs' fixed power.
 - The lane's equivalence check leaves 203 of 21,020 compare points, at the

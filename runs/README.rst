@@ -47,4 +47,7 @@ CR1        0c0b2d7  both      sign-off         +93    0        +8.0   0        0
 LS5        79a2b09  iris_lane release          +44    0        +7.0   0        0         8,870    32,218 SIGNOFF PASS with --release
 IR12       0861239  iris_vpu  drop             --     --       --     --       --        --       --     bump rows inside the die, sum 1.61%
 RL1        a86b691  both      release build    +93    0        +8.0   0        0         --       --     release 1.0: SIGNOFF PASS with --release at both levels
+M4         ff5b5b0  both      mutants          --     --       --     --       --        --       --     bound checks refused by the design check; two survivors stay
+SP1        93a16bc  iris_lane sign-off         +44    0        +8.2   0        0         8,931    32,686 spares; FAIL: rebuilt only (views of RL1)
+SP1        93a16bc  iris_vpu  sign-off         +170   0        +5.3   0        0         9,572    63,375 spares; FAIL: rebuilt, levels, record (excepted endpoints)
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====

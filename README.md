@@ -2,13 +2,13 @@
 
 Iris-VPU is the long-vector execution unit that sits beside each core of a server CPU, built in ASAP7 for 850 MHz. It issues every 512-bit segment of a 16-kbit vector operation as soon as that segment is valid in all its sources, and computes one segment, sixteen FP32 fused multiply-adds, a cycle. The block is one top level holding the segment valid array, the partly issued operation buffer and the load queue, and eight copies of a hardened lane with five 256x64 SRAM banks, two FMAs and an integer ALU.
 
-![The top routed at commit 7558350: eight lanes in two rows, the band between them](doc/images/iris_vpu_routed.png)
+![The top routed in run TR11 (commit 7558350, the layout of release 1.0): eight lanes in two rows, the band between them](doc/images/iris_vpu_routed.png)
 
-![The top's supply mesh over its south-west corner: groups of five 2 um M9 straps under each line of bumps, M8 straps every 6 um](doc/images/iris_vpu_grid.png)
+![The top's supply mesh over its south-west corner in run TR11: groups of five 2 um M9 straps under each line of bumps, M8 straps every 6 um](doc/images/iris_vpu_grid.png)
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/`. Release 1.0 is the clean build of commit a86b691 (run RL1): one `make -j 2 signoff RELEASE=1` from a fresh clone gave SIGNOFF PASS with `--release` at both levels in func, shift and capture, and the project's checks, the view checks and the reports passed on its layouts. Its layouts are bit for bit those of LS4 (the lane) and TR11 (the top).
+Figures come from the runs listed in `runs/`. The table gives release 1.0; the layouts with spare cells on main (run SP1) are compared with it in `runs/SP1.rst` and below. Release 1.0 is the clean build of commit a86b691 (run RL1): one `make -j 2 signoff RELEASE=1` from a fresh clone gave SIGNOFF PASS with `--release` at both levels in func, shift and capture, and the project's checks, the view checks and the reports passed on its layouts. Its layouts are bit for bit those of LS4 (the lane) and TR11 (the top).
 
 | target | measured | run | commit |
 |---|---|---|---|
@@ -43,14 +43,14 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit c0b39be took 17 minutes on an otherwise idle machine (35 minutes beside other runs in an earlier trial) |
 | `make model` | the protocol models, outside CI |
 | `make -j 2 signoff` | every level to GDS, its hand-off views, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed) and the project's checks on the final layouts, outside CI; `RELEASE=1` applies the release bars |
-| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode, chain maps and spare-cell maps |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode and corner, chain maps and spare-cell maps |
 | `make views-commit` | copies the small views (LEF, Liberty, SDC, chain maps, spare-cell maps) into `views/`, which sign-off compares with the build |
 | `make bench-sim`, `make xcheck` | the bench's runs and the four-state reset check in the project's simulator |
 | `make scan-sim` | the shift simulation through all 40 chains |
 | `make flat-timing`, `make clock-check`, `make slvt-share` | timing, clock figures and SLVT share across the hierarchy |
 | `make ir-drop`, `make utilization` | static drop at 1.25 times each mode's peak with both levels added, and each level's outline and utilization |
 | `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), the check seen failing on a removed island and a floating input, and pictures with the islands marked |
-| `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, every port of each view SDC timed without the sign-off helper against the project's constraints, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
+| `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, every port of each view SDC timed without the sign-off helper against the project's constraints in a session of its corner alone, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
 | `make reports` | timing of each level and of the flat block in every mode at SS and FF, and the drop, with a summary, in `build/reports/` |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
 | `make top-back-pictures` | pictures of the routed top and of its supply mesh |
@@ -70,6 +70,29 @@ The following are not met or rest on an estimate:
 - The SRAM has a typical model only, so every arc through an SRAM, at every corner and in both levels' timing views, is an estimate, as are the power and drop figures that rest on its fixed power.
 - The lane's equivalence check is not a full proof: 203 of 21,020 compare points, at the SRAM pins, rest on 20,000 random cycles (64 runs without a difference).
 - Sign-off's DRC deck ran on the windows it draws (387 of 1,932 at the top, 36 of 176 in the lane), and takes the SRAM as a black box.
-- Flat hold at FF is thin at the load data inputs (+4.5 ps), and the view SDC's reference pins differ from those that sign-off picks one corner at a time by up to 19.8 ps (`doc/integration.rst`, Port budgets).
+- Flat hold at FF is thin at the load data inputs (+4.5 ps), and the view SDC's reference pins differ from those that sign-off picks one corner at a time (`doc/integration.rst`, Port budgets).
+
+## Spare cells, toward release 1.1
+
+Both levels now carry spare cells for metal-only changes: 14 islands of 32 cells in each lane and 28 islands of 25 cells over the top's band, on grids that leave no row point farther than 25 um from an island (22.55 um in the lane, 23.98 um at the top, `make spare-cells`). The plan gives the grids and the mix (Iris-VPU plan, Spare cells), the integration notes how a change takes a spare, and `views/` holds each level's spare-cell map. The hand-off views now carry one SDC for each mode and corner, whose reference registers are those that sign-off picks with that corner alone; `make views-check` finds every port of them within 0.01 ps of the project's constraints timed the same way.
+
+The layouts of commit 93a16bc (run SP1) are a development build, not a release. The lane's sign-off passed every check but `rebuilt`, whose committed views were still those of release 1.0 when it ran, and the top's passed 28 checks and failed `rebuilt` for the same reason, `levels` on that lane report, and `record` on the number of endpoints its exceptions cover (128 against 152). With the new views committed, `rebuilt` passed at both levels, and `runs/signoff.csv` holds the moved figures. The release build with `--release` is still to come. Against release 1.0:
+
+| figure | RL1 | SP1 |
+|---|---|---|
+| lane setup, hold (sign-off) | +44.0, +7.0 ps | +44.1, +8.2 ps |
+| top setup, hold (sign-off) | +93.2, +8.0 ps | +170.3, +5.3 ps |
+| flat func setup at SS, hold at FF | +46.7, +4.5 ps | +38.6, +5.3 ps |
+| flat capture hold at FF | +5.6 ps | +0.15 ps (ring outputs) |
+| insertion delay, skew | 421.5, 34.4 ps | 412.2, 51.2 ps |
+| SLVT share, block | 10.0% | 6.3% |
+| drop at 1.25 times the peak, worst sum | 1.61% | 1.36% |
+| lane utilization, final | 57.0% | 57.4% |
+
+Not met or open in this build, beyond the items of release 1.0:
+
+- The spare flops take their clock from the tree, so their clock pins toggle (28 in each lane, 56 at the top): sign-off accepts no unclocked register, and a tied clock, or a clock gate held off by a tie cell, leaves the timer with one (`runs/SP1.rst`).
+- Flat capture hold at FF at the ring outputs is +0.15 ps, after a repair 45 ps beyond their budget.
+- The two surviving mutants stay: sign-off's design check refuses a bound checker, and no port shows either (`runs/M4.rst`).
 
 The RTL is frozen at commit 1c85c84. A later change to `rtl/` needs a reason from a sign-off or project report, a review item or a failing test, named in its commit message. The one change since, commit 428501e, guards the lanes' assertions after the failing gate-level runs TS1 and TS2, and leaves both netlists as they were.
