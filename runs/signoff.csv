@@ -17,16 +17,16 @@ iris_lane,wire_length_um,250180
 iris_vpu,bench_op_cycles,32
 iris_vpu,bench_workload_end_ns,5585.4
 iris_vpu,bench_workload_start_ns,1671.7
-iris_vpu,cell_area_um2,9451.53
+iris_vpu,cell_area_um2,9572.41
 iris_vpu,core_area_um2,32244
 iris_vpu,die_area_um2,188061
-iris_vpu,excepted_endpoints,152
+iris_vpu,excepted_endpoints,128
 iris_vpu,exceptions,13
-iris_vpu,hold_slack_ns,0.007963
+iris_vpu,hold_slack_ns,0.005328
 iris_vpu,max_delays_ns,6.176
 iris_vpu,period_ns,1.176
-iris_vpu,power_mw,173.558
-iris_vpu,setup_slack_ns,0.093209
+iris_vpu,power_mw,172.318
+iris_vpu,setup_slack_ns,0.170256
 iris_vpu,synth_cells,46144
 iris_vpu,timed_endpoints,78688
-iris_vpu,wire_length_um,753703
+iris_vpu,wire_length_um,719556
