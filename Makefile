@@ -243,6 +243,16 @@ top-pictures: $(TOP_RESULTS)/6_final.def
 
 top-ci: top-place top-check-floorplan top-early
 
+# the top's scan links between the core and ring clock domains, each of which adds two endpoints to
+# the exceptions that sign-off counts (make top-back-chain-crossings for the final top)
+TOP_CHAIN_MAPS ?= views/iris_vpu/iris_vpu_scan_chains.txt
+
+top-chain-crossings: $(TOP_RESULTS)/6_final.def
+	$(call layout_script,checks/chain_domains.tcl,$(TOP_BUILD)/chain_domains.log,LANE_LIB=$(LANE_VIEWS)/iris_lane_SS.lib ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/iris_vpu_func.sdc OUT=$(TOP_BUILD)/chain_domains.txt)
+	python3 checks/chain_crossings.py $(TOP_BUILD)/chain_domains.txt $(TOP_CHAIN_MAPS)
+
+.PHONY: top-chain-crossings
+
 .PHONY: top-lane-abstract top-floorplan top-place top-check-floorplan top-early top-picture top-pictures top-ci
 
 # clock tree, with timing repaired at both corners
