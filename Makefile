@@ -577,9 +577,11 @@ utilization-selftest:
 
 # spare cells of each final layout against its plan: present, at their islands, fixed, tied,
 # unloaded and outside the chains, with every placeable point within 25 um of an island
+# The top's final layout is the one in its final build folder, whatever TOP_BUILD names.
 SPARE_DIR ?= build/spares
+SPARE_TOP_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
 SPARE_LANE = ODB=$(LANE_RESULTS)/6_final.odb PLAN=flow/iris_lane/spares.txt CHAIN_MAP=$(LANE_RESULTS)/scan_chains.txt
-SPARE_TOP = ODB=$(TOP_RESULTS)/6_final.odb PLAN=flow/iris_vpu/spares.txt CHAIN_MAP=$(TOP_RESULTS)/scan_chains.txt
+SPARE_TOP = ODB=$(SPARE_TOP_RESULTS)/6_final.odb PLAN=flow/iris_vpu/spares.txt CHAIN_MAP=$(SPARE_TOP_RESULTS)/scan_chains.txt
 
 spare-cells:
 	mkdir -p $(SPARE_DIR)
@@ -617,7 +619,7 @@ spare-pictures:
 	QT_QPA_PLATFORM=offscreen DEF=$(LANE_RESULTS)/6_final.def MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  RESOLUTION=0.2 PICTURE=$(SPARE_DIR)/iris_lane_spares.png \
 	  openroad -exit -no_splash -threads $(THREADS) flow/spare_picture.tcl > $(SPARE_DIR)/picture_lane.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(LANE_VIEWS)/iris_lane.lef \
+	QT_QPA_PLATFORM=offscreen DEF=$(SPARE_TOP_RESULTS)/6_final.def MACRO_LEFS=$(TOP_FINAL_VIEWS)/iris_lane.lef \
 	  RESOLUTION=0.25 PICTURE=$(SPARE_DIR)/iris_vpu_spares.png \
 	  openroad -exit -no_splash -threads $(THREADS) flow/spare_picture.tcl > $(SPARE_DIR)/picture_top.log 2>&1
 
