@@ -11,12 +11,12 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-This is release 1.0, commit a86b691. Both levels passed the whole sign-off
+This is release 1.1, commit 03f8246. Both levels passed the whole sign-off
 with its release bars in every mode from one clean build of that commit (run
-RL1), and every figure below that this build measured names it. What remains
-open is listed at the end. The spare cells and the per-corner view SDCs belong
-to the layouts of run SP1, a development build toward release 1.1, and their
-figures name that run.
+RL2), and every figure below that this build measured names it. Its layouts
+are bit for bit those of run SP1, the first with the spare cells. Release 1.0
+was commit a86b691 (run RL1), and a figure that names RL1 or an earlier run
+was not measured again. What remains open is listed at the end.
 
 Outline and pins
 ----------------
@@ -41,8 +41,9 @@ Outline and pins
 
 The block occupies every layer up to M9 over its whole outline. The chip
 connects to it only through the pins below and the bumps on the M9 straps. Pin
-and strap coordinates are read from the top's final layout (run TR11, bit for
-bit the layout of RL1).
+and strap coordinates are read from the top's final layout (run RL2). The
+straps are those of TR11 and RL1, and the ring pins stand 4.99 um further east
+than in RL1, where they were at x = 107.82 to 112.81 um.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ bit the layout of RL1).
    * - south
      - M5, M7
      - 20: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
-     - in the channel between lane columns 0 and 1, x = 107.82 to 112.81 um
+     - in the channel between lane columns 0 and 1, x = 112.81 to 117.78 um
    * - north, east
      - none
      -
@@ -128,32 +129,32 @@ peak power.
    * - func
      - ``VDD``
      - 3.93 mV (0.62%)
-     - 6.20 mV (0.98%)
-     - 10.13 mV (1.61%)
+     - 4.64 mV (0.74%)
+     - 8.57 mV (1.36%)
    * - func
      - ``VSS``
      - 3.97 mV (0.63%)
-     - 5.40 mV (0.86%)
-     - 9.37 mV (1.49%)
+     - 4.42 mV (0.70%)
+     - 8.39 mV (1.33%)
    * - shift
      - ``VDD``
-     - 1.21 mV (0.19%)
-     - 1.52 mV (0.24%)
-     - 2.73 mV (0.43%)
+     - 1.40 mV (0.22%)
+     - 1.22 mV (0.19%)
+     - 2.62 mV (0.42%)
    * - shift
      - ``VSS``
-     - 1.07 mV (0.17%)
-     - 1.37 mV (0.22%)
-     - 2.44 mV (0.39%)
+     - 1.11 mV (0.18%)
+     - 1.19 mV (0.19%)
+     - 2.30 mV (0.37%)
 
-These figures are from run RL1 (first measured in IR12), with the bumps
-above. The lane's figures were solved on the lane's final layout of run LS3
-and do not change with the top's grid or bumps. The functional peak takes flop
+These figures are from run RL2 (first measured in IR12), with the bumps
+above. The lane's figures were solved on the lane's final layout of the same
+run and do not change with the top's grid or bumps. The functional peak takes flop
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
 toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
 SRAM power is a fixed figure and not a model, so the drop figures are
-estimates. At 1.25 times the functional peak the block draws 302.5 mW, or
-480 mA on each rail, and 66.75 mW in shift (run RL1).
+estimates. At 1.25 times the functional peak the block draws 300.0 mW, or
+476 mA on each rail, and 64.62 mW in shift (run RL2).
 
 Clocks
 ------
@@ -188,20 +189,20 @@ netlist and both levels' extraction) at the slow corner.
      - measured
      - run
    * - latest arrival at any flop (insertion delay)
-     - 421.5 ps
-     - RL1
+     - 412.2 ps
+     - RL2
    * - spread of arrivals over all flops (skew)
-     - 34.4 ps
-     - RL1
+     - 51.2 ps
+     - RL2
    * - latest arrival at any flop at FF
-     - 274.1 ps
-     - RL1
+     - 269.7 ps
+     - RL2
    * - lane clock pin to the lane's flops, early to late, lane alone
-     - 158.5 to 211.3 ps
-     - RL1
+     - 143.0 to 204.7 ps
+     - RL2
 
-The earliest late arrival at a flop is therefore 387.1 ps after the ``clk``
-edge. The ring node's flops on ``ring_clk`` are not part of these figures, and
+The earliest late arrival at a flop is therefore 361.0 ps after the ``clk``
+edge. The spare flops are leaves of the same tree and are counted. The ring node's flops on ``ring_clk`` are not part of these figures, and
 the insertion delay of ``ring_clk`` has not been recorded in a run. The block's
 Liberty views time every arc from the clock pin and carry no source latency,
 so its own tree is included in them.
@@ -268,9 +269,9 @@ lane, because those clocks reach no register of the top outside the lanes. The
 resets are asynchronous at the pins and have no hold check in ``func``.
 
 Sign-off timed the top on the lane's views within these budgets in all three
-modes at SS, TT and FF without a failing path (run RL1). The flat block's
-worst slack at each interface in ``func``, setup at SS and hold at FF, was as
-follows (``make reports``, run RL1).
+modes at SS, TT and FF without a failing path (run RL2). The flat block's
+worst slack at each interface in ``func``, setup at SS and hold at SS or FF, was as
+follows (``make reports``, run RL2).
 
 .. list-table::
    :header-rows: 1
@@ -284,38 +285,38 @@ follows (``make reports``, run RL1).
    * - dispatch
      - in
      - 590 ps
-     - +189.2 ps
-     - +7.2 ps
+     - +190.1 ps
+     - +21.0 ps
    * - dispatch
      - out
      - 590 ps
-     - +162.1 ps
-     - +83.9 ps
+     - +182.8 ps
+     - +89.1 ps
    * - completion
      - out
      - 590 ps
-     - +123.1 ps
-     - +66.7 ps
+     - +142.6 ps
+     - +84.4 ps
    * - load/store
      - in
      - 470 ps
-     - +98.8 ps
-     - +4.5 ps
+     - +170.6 ps
+     - +10.7 ps
    * - load/store
      - out
      - 470 ps
-     - +81.2 ps
-     - +38.5 ps
+     - +153.6 ps
+     - +48.5 ps
    * - ring
      - in
      - 2,250 ps
-     - +2,112.1 ps
-     - +51.9 ps
+     - +2,164.3 ps
+     - +49.0 ps
    * - ring
      - out
      - 2,250 ps
-     - +2,354.0 ps
-     - +110.2 ps
+     - +2,305.1 ps
+     - +99.0 ps
 
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
@@ -446,7 +447,7 @@ flops form 40 chains in four stagger groups.
 
 No chain crosses a lane or a group. Each lane chain holds 1,711 or 1,712
 flops in the lane's final layout, and each of the top's eight chains 1,532
-flops (run RL1).
+flops (run RL2). The spare flops stand outside every chain.
 
 The test sequence is as follows.
 
@@ -473,14 +474,14 @@ The test sequence is as follows.
      - measured
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
-     - 2,329 ps
-     - RL1
+     - 2,315 ps
+     - RL2
    * - hold slack in ``shift`` at SS and FF
-     - +11.2 ps, +8.1 ps
-     - RL1
+     - +29.1 ps, +5.3 ps
+     - RL2
    * - hold slack in ``capture`` at FF
-     - +5.6 ps
-     - RL1
+     - +0.15 ps (``ring_out_data[7]``)
+     - RL2
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
 of both levels and opens with two comment lines. Each chain then has a line of
@@ -520,7 +521,7 @@ spares and the tie nets are marked do-not-touch.
 .. figure:: images/iris_lane_spares.png
    :width: 50%
 
-   The lane's final layout in run SP1, cells in grey, the five SRAM banks at
+   The lane's final layout in run RL2 (as in SP1), cells in grey, the five SRAM banks at
    the sides and the 14 spare islands marked in green (``make spare-pictures``
    also draws the top's 28).
 
@@ -593,8 +594,8 @@ with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
 the shift simulation. Both timing sessions read the view SDC of their corner,
-so both count every budget from the same register, and on the views of run RL1 the
-largest difference was -0.7 ps (setup out of the lanes at SS). With the
+so both count every budget from the same register, and on the views of run RL2 the
+largest difference was -1.0 ps (setup out of the lanes at SS; -0.7 ps in RL1). With the
 helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
 helper takes the register nearest the mean arrival of the registers that a
 session sees, which on the lane's views are the top's alone and in flat
@@ -620,20 +621,21 @@ Open items
 ----------
 
 The sign-off's pending list holds no item, and both levels passed their
-release runs (RL1). The following are not met or rest on an estimate.
+release runs (RL2). The following are not met or rest on an estimate.
 
-- The top's own logic is 46,144 cells against its planned 17,000, as the
+- The top's own logic is 46,130 cells against its planned 17,000, as the
   Iris-VPU design review records (R15).
 - Two mutants survive that no port-level test can see: an inverted clock at
   one load-buffer slot's clock gate, and the column-2 test clock select,
   which only shift shows. A checker bound to the clock gate cells catches the
   first, but sign-off's design check refuses a bind in the bench (run M4).
-- In the layouts of run SP1 the spare flops take their clock from the tree,
-  because sign-off accepts no unclocked register, and flat capture hold at FF
-  is +0.15 ps at the ring outputs.
+- The spare flops take their clock from the tree, so their clock pins
+  toggle, because sign-off accepts no unclocked register, and flat capture
+  hold at FF is +0.15 ps at the ring outputs (run RL2).
 - Every arc through an SRAM rests on the typical-only model, and the power
   and drop figures on the SRAMs' fixed power.
-- The lane's equivalence check leaves 203 of 21,020 compare points, at the
-  SRAM pins, to 20,000 random cycles.
-- Flat hold at FF at the load data inputs is +4.5 ps.
+- The lane's equivalence check leaves 199 of 21,020 compare points, at the
+  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL2).
+- Flat hold at FF in ``func`` is +5.3 ps, and +10.7 ps at the load data
+  inputs (run RL2).
 - The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.

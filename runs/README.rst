@@ -50,4 +50,6 @@ RL1        a86b691  both      release build    +93    0        +8.0   0        0
 M4         ff5b5b0  both      mutants          --     --       --     --       --        --       --     bound checks refused by the design check; two survivors stay
 SP1        93a16bc  iris_lane sign-off         +44    0        +8.2   0        0         8,931    32,686 spares; FAIL: rebuilt only (views of RL1)
 SP1        93a16bc  iris_vpu  sign-off         +170   0        +5.3   0        0         9,572    63,375 spares; FAIL: rebuilt, levels, record (excepted endpoints)
+RL2        03f8246  iris_lane release build    +44    0        +8.2   0        0         8,931    32,686 release 1.1: SIGNOFF PASS with --release
+RL2        03f8246  iris_vpu  release build    +170   0        +5.3   0        0         9,572    63,375 release 1.1: SIGNOFF PASS with --release
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====

@@ -2,37 +2,42 @@
 
 Iris-VPU is the long-vector execution unit that sits beside each core of a server CPU, built in ASAP7 for 850 MHz. It issues every 512-bit segment of a 16-kbit vector operation as soon as that segment is valid in all its sources, and computes one segment, sixteen FP32 fused multiply-adds, a cycle. The block is one top level holding the segment valid array, the partly issued operation buffer and the load queue, and eight copies of a hardened lane with five 256x64 SRAM banks, two FMAs and an integer ALU.
 
-![The top routed in run TR11 (commit 7558350, the layout of release 1.0): eight lanes in two rows, the band between them](doc/images/iris_vpu_routed.png)
+![The top routed in run RL2 (commit 03f8246, the layout of release 1.1): eight lanes in two rows, the band between them](doc/images/iris_vpu_routed.png)
 
-![The top's supply mesh over its south-west corner in run TR11: groups of five 2 um M9 straps under each line of bumps, M8 straps every 6 um](doc/images/iris_vpu_grid.png)
+![The top's spare islands in run RL2: 28 islands of 25 cells in two rows over the band, marked in green](doc/images/iris_vpu_spares.png)
+
+![The lane's spare islands in run RL2: 14 islands of 32 cells beside the five SRAM banks, marked in green](doc/images/iris_lane_spares.png)
+
+![The top's supply mesh over its south-west corner, drawn in run RL2 and byte for byte as in TR11: groups of five 2 um M9 straps under each line of bumps, M8 straps every 6 um](doc/images/iris_vpu_grid.png)
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/`. The table gives release 1.0; the layouts with spare cells on main (run SP1) are compared with it in `runs/SP1.rst` and below. Release 1.0 is the clean build of commit a86b691 (run RL1): one `make -j 2 signoff RELEASE=1` from a fresh clone gave SIGNOFF PASS with `--release` at both levels in func, shift and capture, and the project's checks, the view checks and the reports passed on its layouts. Its layouts are bit for bit those of LS4 (the lane) and TR11 (the top).
+Figures come from the runs listed in `runs/`. The table gives release 1.1, the clean build of commit 03f8246 (run RL2): one `make -j 2 signoff RELEASE=1` from a fresh clone gave SIGNOFF PASS with `--release` at both levels in func, shift and capture, and the project's checks, the view checks and the reports passed on its layouts, which are bit for bit those of the spare layouts of SP1. The record of run RL2 in `runs/` sets each figure beside that of release 1.0 (commit a86b691, run RL1).
 
 | target | measured | run | commit |
 |---|---|---|---|
-| clock 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF | lane: setup +44.0 ps, hold +7.0 ps (FF); top, on the lane's views: setup +93.2 ps, hold +8.0 ps (FF); flat: setup +46.7 ps, hold +4.5 ps (FF) | RL1 | a86b691 |
-| uncertainty 35 ps setup and 10 ps hold | in every mode's SDC, held by sign-off's sdc check | RL1 | a86b691 |
-| port budgets of 470 ps (load/store), 590 ps (dispatch and completion) and 2.25 ns (ring) | in the top's SDC, held by sign-off's sdc check | RL1 | a86b691 |
-| insertion delay at most 600 ps from the clock pin to any flop in functional mode | 421.5 ps flat (`clock-check`, final layouts) | RL1 | a86b691 |
-| clock skew at most 100 ps | 34.4 ps flat | RL1 | a86b691 |
-| shift group edges at least 2 ns apart at the flops | 2,329 ps smallest spacing at SS, 2,361 ps at FF (`clock-check`, final layouts) | RL1 | a86b691 |
-| no hold violation in shift at SS or FF | every mode passes sign-off's slack at both levels; top alone on the lane's views (`make reports`): +11.2 ps (SS), +10.2 ps (FF); flat: +11.2 ps (SS), +8.1 ps (FF) | RL1 | a86b691 |
-| SLVT at most 35% of cells | lane 12.2%, top's own 0.8%, block 10.0% | RL1 | a86b691 |
-| lane utilization 54% | 55.0% placed, 57.0% final | LS4, RL1 | 1c85c84, a86b691 |
-| lane aspect about 1:1.6 | 100.764 x 159.840 um, 1:1.586 | LS4 | 1c85c84 |
-| lane outline at most 16,500 um², top at most 193,500 um² (goals) | lane 16,106 um², top 451.116 x 416.880 um = 188,061 um², by sign-off's goals check | RL1 | a86b691 |
+| clock 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF | lane: setup +44.1 ps, hold +8.2 ps (FF); top, on the lane's views: setup +170.3 ps, hold +5.3 ps (FF); flat: setup +38.6 ps, hold +5.3 ps (FF) | RL2 | 03f8246 |
+| uncertainty 35 ps setup and 10 ps hold | in every mode's SDC, held by sign-off's sdc check | RL2 | 03f8246 |
+| port budgets of 470 ps (load/store), 590 ps (dispatch and completion) and 2.25 ns (ring) | in the top's SDC, held by sign-off's sdc check | RL2 | 03f8246 |
+| insertion delay at most 600 ps from the clock pin to any flop in functional mode | 412.2 ps flat (`clock-check`, final layouts) | RL2 | 03f8246 |
+| clock skew at most 100 ps | 51.2 ps flat | RL2 | 03f8246 |
+| shift group edges at least 2 ns apart at the flops | 2,315 ps smallest spacing at SS, 2,350 ps at FF (`clock-check`, final layouts) | RL2 | 03f8246 |
+| no hold violation in shift at SS or FF | every mode passes sign-off's slack at both levels; top alone on the lane's views (`make reports`): +33.9 ps (SS), +5.3 ps (FF); flat: +29.1 ps (SS), +5.3 ps (FF) | RL2 | 03f8246 |
+| SLVT at most 35% of cells | lane 7.7%, top's own 0.8%, block 6.3% | RL2 | 03f8246 |
+| lane utilization 54% | 55.0% placed without spares (LS4); 57.4% final with the spares counted (57.0% in RL1) | LS4, RL2 | 1c85c84, 03f8246 |
+| lane aspect about 1:1.6 | 100.764 x 159.840 um, 1:1.586 | LS4, RL2 | 1c85c84, 03f8246 |
+| lane outline at most 16,500 um², top at most 193,500 um² (goals) | lane 16,106 um², top 451.116 x 416.880 um = 188,061 um², by sign-off's goals check | RL2 | 03f8246 |
 | channels between lanes at most 12 um | 11.988 um | P4 | 9525d32 |
-| lanes route to M6, the top to M7 | both, by sign-off's routing check | RL1 | a86b691 |
-| no DRC marker in the GDS | none beyond the rules that stock blocks break, in sign-off's 36 windows of the lane and 387 of the top; the top's 17 markers of M9.W.5 on 16 um straps (TS1) were cured by 2 um straps (TR11) | RL1 | a86b691 |
-| static IR drop at most 3% per rail, functional and shift | at 1.25 times the peak, both levels added: 1.61% worst (func, VDD), the top 0.63% and the lane 0.98% of their 1% and 2% shares (`ir-drop`); the workload at 1x by sign-off: lane 0.45%, top 0.77% | RL1 | a86b691 |
-| every bump pad within the die | 153 pads of 16 um, 0.44 um inside the south and north edges (`bump-map-check`) | IR12, RL1 | 0861239, a86b691 |
-| `op_cycles` at most 32 | 32.00 | RL1 | a86b691 |
-| lane cells about 25,000 (limit 50,000) | 27,190 after synthesis, 32,218 placed | RL1 | a86b691 |
-| top's own cells about 17,000 (ceiling 34,000) | 46,144 after synthesis at `LQ_ENTRIES` 6: missed, see the design review, R15 (sign-off's size bar of 51,000 holds) | RL1 | a86b691 |
-| 40 SRAM macros | 40 (five in each of eight lanes) | RL1 | a86b691 |
-| mutants and coverage | lane 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20; 100% of lines and branches at both levels; the survivors are explained in `runs/M3.rst` | RL1, M3 | a86b691, d307b47 |
+| lanes route to M6, the top to M7 | both, by sign-off's routing check | RL2 | 03f8246 |
+| no DRC marker in the GDS | none beyond the rules that stock blocks break, in sign-off's 36 windows of the lane and 387 of the top; the top's 17 markers of M9.W.5 on 16 um straps (TS1) were cured by 2 um straps (TR11) | RL2 | 03f8246 |
+| static IR drop at most 3% per rail, functional and shift | at 1.25 times the peak, both levels added: 1.36% worst (func, VDD), the top 0.62% and the lane 0.74% of their 1% and 2% shares (`ir-drop`); the workload at 1x by sign-off: lane 0.51%, top 0.79% | RL2 | 03f8246 |
+| every bump pad within the die | 153 pads of 16 um, 0.44 um inside the south and north edges (`bump-map-check`) | IR12, RL2 | 0861239, 03f8246 |
+| `op_cycles` at most 32 | 32.00 | RL2 | 03f8246 |
+| lane cells about 25,000 (limit 50,000) | 27,190 after synthesis, 32,686 in the final netlist with 448 spares | RL2 | 03f8246 |
+| top's own cells about 17,000 (ceiling 34,000) | 46,130 after synthesis at `LQ_ENTRIES` 6: missed, see the design review, R15 (sign-off's size bar of 51,000 holds) | RL2 | 03f8246 |
+| 40 SRAM macros | 40 (five in each of eight lanes) | RL2 | 03f8246 |
+| spare cells for metal-only changes, no placeable point farther than 25 um from an island | lane 448 in 14 islands, 22.55 um; top 700 in 28 islands, 23.98 um (`spare-cells`); the spare flops' clock pins toggle (below) | RL2 | 03f8246 |
+| mutants and coverage | lane 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20; 100% of lines and branches at both levels; the survivors are explained in runs M3 and M4 | RL2, M3, M4 | 03f8246, d307b47, ff5b5b0 |
 
 ## Build and test
 
@@ -60,26 +65,17 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 
 The installed command `signoff` is the project's sign-off, and only its verdict SIGNOFF PASS at every level counts as signed off. The flow runs on OpenROAD-flow-scripts with its ASAP7 platform, and the protocol models need Rumur. The synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a86b691. Its clean build (run RL1, a fresh clone with an empty build folder, the flow at 4 threads and sign-off at 11) gave SIGNOFF PASS with `--release` at `iris_lane` (41 minutes) and at `iris_vpu` (107 minutes), and sign-off found the committed views equal to the built ones at both levels. The scan shift simulation of all 40 chains, flat timing, the clock check, the drop check, SLVT share and utilization passed on its layouts, and `make views-check` and `make reports` passed on them. `signoff/pending` holds no item. The hand-off views are in `views/`; the netlists, extraction and GDS are built by `make views`, and `runs/RL1.rst` gives the checksum of each.
+Release 1.1 is commit 03f8246. Its clean build (run RL2, a fresh clone with an empty build folder, the flow at 4 threads and sign-off at 12) gave SIGNOFF PASS with `--release` at `iris_lane` (52 minutes) and at `iris_vpu` (95 minutes), and sign-off found the committed views equal to the built ones at both levels. The scan shift simulation of all 40 chains, flat timing, the clock check, the drop check, SLVT share, utilization and the spare-cell check passed on its layouts, and `make views-check` (with every port of the view SDCs within 0.01 ps of sign-off's one-corner sessions) and `make reports` passed on them. `signoff/pending` holds no item. The RTL and the function are those of release 1.0. The record of run RL2 gives the checksum of each database and view, and each figure beside its release 1.0 figure.
 
-The following are not met or rest on an estimate:
+Against release 1.0 it adds:
 
-- The top's own logic is 46,144 cells after synthesis against the planned 17,000 (design review, R15). Sign-off's size bar of 51,000 holds, the requirement does not.
-- Two mutants survive at the top and one of them in the lane, which no port-level test can see: an inverted clock at one load-buffer slot's clock gate, and the column-2 test clock select (`runs/M3.rst`).
-- The SRAM has a typical model only, so every arc through an SRAM, at every corner and in both levels' timing views, is an estimate, as are the power and drop figures that rest on its fixed power.
-- The lane's equivalence check is not a full proof: 203 of 21,020 compare points, at the SRAM pins, rest on 20,000 random cycles (64 runs without a difference).
-- Sign-off's DRC deck ran on the windows it draws (387 of 1,932 at the top, 36 of 176 in the lane), and takes the SRAM as a black box.
-- Flat hold at FF is thin at the load data inputs (+4.5 ps), and the view SDC's reference pins differ from those that sign-off picks one corner at a time (`doc/integration.rst`, Port budgets).
+- Spare cells for metal-only changes: 14 islands of 32 cells in each lane and 28 islands of 25 cells over the top's band, placed fixed before global placement, on grids that leave no row point farther than 25 um from an island (22.55 um in the lane, 23.98 um at the top, `make spare-cells`). The plan gives the grids and the mix (Iris-VPU plan, Spare cells), the integration notes how a change takes a spare, and `views/` holds each level's spare-cell map.
+- One view SDC for each mode and corner, whose reference registers are those that sign-off picks with that corner alone (Iris-VPU integration, Port budgets).
+- A test-mode hold repair of the top's ring outputs, 45 ps beyond their budget, which the spares' new placement needed in flat capture timing at FF.
 
-## Spare cells, toward release 1.1
-
-Both levels now carry spare cells for metal-only changes: 14 islands of 32 cells in each lane and 28 islands of 25 cells over the top's band, on grids that leave no row point farther than 25 um from an island (22.55 um in the lane, 23.98 um at the top, `make spare-cells`). The plan gives the grids and the mix (Iris-VPU plan, Spare cells), the integration notes how a change takes a spare, and `views/` holds each level's spare-cell map. The hand-off views now carry one SDC for each mode and corner, whose reference registers are those that sign-off picks with that corner alone; `make views-check` finds every port of them within 0.01 ps of the project's constraints timed the same way.
-
-The layouts of commit 93a16bc (run SP1) are a development build, not a release. The lane's sign-off passed every check but `rebuilt`, whose committed views were still those of release 1.0 when it ran, and the top's passed 28 checks and failed `rebuilt` for the same reason, `levels` on that lane report, and `record` on the number of endpoints its exceptions cover (128 against 152). With the new views committed, `rebuilt` passed at both levels, and `runs/signoff.csv` holds the moved figures. The release build with `--release` is still to come. Against release 1.0:
-
-| figure | RL1 | SP1 |
+| figure | RL1 (release 1.0) | RL2 (release 1.1) |
 |---|---|---|
 | lane setup, hold (sign-off) | +44.0, +7.0 ps | +44.1, +8.2 ps |
 | top setup, hold (sign-off) | +93.2, +8.0 ps | +170.3, +5.3 ps |
@@ -88,12 +84,31 @@ The layouts of commit 93a16bc (run SP1) are a development build, not a release. 
 | insertion delay, skew | 421.5, 34.4 ps | 412.2, 51.2 ps |
 | SLVT share, block | 10.0% | 6.3% |
 | drop at 1.25 times the peak, worst sum | 1.61% | 1.36% |
-| lane utilization, final | 57.0% | 57.4% |
+| utilization, final: lane, top | 57.0%, 74.3% | 57.4%, 74.4% (spares counted) |
+| endpoints under the top's exceptions | 152 | 128 (fewer scan links across the clock domains, `make top-back-chain-crossings`) |
 
-Not met or open in this build, beyond the items of release 1.0:
+The following are not met or rest on an estimate:
 
-- The spare flops take their clock from the tree, so their clock pins toggle (28 in each lane, 56 at the top): sign-off accepts no unclocked register, and a tied clock, or a clock gate held off by a tie cell, leaves the timer with one (`runs/SP1.rst`).
-- Flat capture hold at FF at the ring outputs is +0.15 ps, after a repair 45 ps beyond their budget.
-- The two surviving mutants stay: sign-off's design check refuses a bound checker, and no port shows either (`runs/M4.rst`).
+- The spare flops take their clock from the level's tree, so their clock pins toggle (28 in each lane, 56 at the top), where the plan meant every spare pin to be still: sign-off accepts no unclocked register, and a tied clock, or a clock gate held off by a tie cell, leaves the timer with one (run SP1). Their data and scan pins are tied.
+- Two mutants survive at the top and one of them in the lane, which no port-level test can see: an inverted clock at one load-buffer slot's clock gate, and the column-2 test clock select (run M3). Checks bound to the clock gates catch the first, but sign-off's design check refuses a bench that binds into the design, so the bench is unchanged (run M4).
+- Flat capture hold at FF at the ring outputs is +0.15 ps (`ring_out_data[7]`): met, with almost no margin.
+- The top's own logic is 46,130 cells after synthesis against the planned 17,000 (design review, R15). Sign-off's size bar of 51,000 holds, the requirement does not.
+- The SRAM has a typical model only, so every arc through an SRAM, at every corner and in both levels' timing views, is an estimate, as are the power and drop figures that rest on its fixed power.
+- The lane's equivalence check is not a full proof: 199 of 21,020 compare points, at the SRAM pins and the FMA's first stage, rest on 20,000 random cycles (64 runs without a difference).
+- Sign-off's DRC deck ran on the windows it draws (387 of 1,932 at the top, 36 of 176 in the lane), and takes the SRAM as a black box.
+- On the release commit, `make spare-pictures` read the top's CI folder and stopped; it was run with `TOP_BUILD=build/iris_vpu_final`, and commit 6727381 makes that its default. `make views` from nothing takes about 16 minutes and `make views-check` about 29 minutes.
+
+## Release 1.0
+
+Release 1.0 is commit a86b691. Its clean build (run RL1, a fresh clone with an empty build folder, the flow at 4 threads and sign-off at 11) gave SIGNOFF PASS with `--release` at `iris_lane` (41 minutes) and at `iris_vpu` (107 minutes), and sign-off found the committed views equal to the built ones at both levels. The scan shift simulation of all 40 chains, flat timing, the clock check, the drop check, SLVT share and utilization passed on its layouts, and `make views-check` and `make reports` passed on them. `signoff/pending` holds no item. The hand-off views are in `views/`; the netlists, extraction and GDS are built by `make views`, and the record of run RL1 gives the checksum of each.
+
+The following are not met or rest on an estimate:
+
+- The top's own logic is 46,144 cells after synthesis against the planned 17,000 (design review, R15). Sign-off's size bar of 51,000 holds, the requirement does not.
+- Two mutants survive at the top and one of them in the lane, which no port-level test can see: an inverted clock at one load-buffer slot's clock gate, and the column-2 test clock select (run M3).
+- The SRAM has a typical model only, so every arc through an SRAM, at every corner and in both levels' timing views, is an estimate, as are the power and drop figures that rest on its fixed power.
+- The lane's equivalence check is not a full proof: 203 of 21,020 compare points, at the SRAM pins, rest on 20,000 random cycles (64 runs without a difference).
+- Sign-off's DRC deck ran on the windows it draws (387 of 1,932 at the top, 36 of 176 in the lane), and takes the SRAM as a black box.
+- Flat hold at FF is thin at the load data inputs (+4.5 ps), and the view SDC's reference pins differ from those that sign-off picks one corner at a time (Iris-VPU integration, Port budgets).
 
 The RTL is frozen at commit 1c85c84. A later change to `rtl/` needs a reason from a sign-off or project report, a review item or a failing test, named in its commit message. The one change since, commit 428501e, guards the lanes' assertions after the failing gate-level runs TS1 and TS2, and leaves both netlists as they were.
