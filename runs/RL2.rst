@@ -77,6 +77,13 @@ The top (``signoff run -j 12 signoff/iris_vpu.toml -D build=build/iris_vpu_final
             power_mw=172.32 synth_cells=46130 bench_op_cycles=32
    SIGNOFF PASS iris_vpu: 31 passed; not applicable: frozen, antenna, faults
 
+The top's recorded figures had been renewed from SP1's layouts before the
+run (commit 03f8246), and this run's equal them. The lane's moved within the
+record's 2% (cell area 5,303.2 to 5,364.9 um2 with the spares, hold +7.0 to
++8.2 ps, power 20.21 to 20.03 mW); they were renewed after the run from this
+build's layouts, with ``--record`` on the placement, slack, power and routing
+checks and their own ``--out`` folder, in commit 27c54c1.
+
 Mutants caught 29 of 30 and 20 of 20 in the lane and 28 of 30 and 20 of 20 at
 the top. The survivors are those of M3 and M4: the inverted clock at load-buffer
 slot 4's clock gate (lane draw 10, top draw 8) and the column-2 test clock
