@@ -45,7 +45,7 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit c0b39be took 17 minutes on an otherwise idle machine (35 minutes beside other runs in an earlier trial) |
+| `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit 3abc68b took 18 minutes, its first six beside a sign-off run (21 minutes for commit 03f8246 beside the release build) |
 | `make model` | the protocol models, outside CI |
 | `make -j 2 signoff` | every level to GDS, its hand-off views, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed) and the project's checks on the final layouts, outside CI; `RELEASE=1` applies the release bars |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode and corner, chain maps and spare-cell maps |
