@@ -16,6 +16,7 @@ module iris_clkrst (
 
   logic [3:0] column_test_clock;
   logic       core_reset_sync;
+  logic       core_reset_pin;
   logic       ring_reset_sync;
   logic [2:0] core_reset_hold;
   logic [2:0] ring_reset_hold;
@@ -59,21 +60,26 @@ module iris_clkrst (
 
   // core reset, asserted straight from the synchronizer and held a few cycles
   // after it releases
+  // In test mode the pin asserts it at once and also loads the hold, so that
+  // it lasts until the lanes, which see it two cycles later, have returned
+  // their last credits.
   iris_sync u_core_reset_sync (
     .clk(core_clock),
     .d(~rst_n),
     .q(core_reset_sync)
   );
 
+  assign core_reset_pin = test_mode & ~rst_n;
+
   always_ff @(posedge core_clock) begin
-    if (core_reset_sync) begin
+    if (core_reset_sync | core_reset_pin) begin
       core_reset_hold <= '1;
     end else begin
       core_reset_hold <= {core_reset_hold[1:0], 1'b0};
     end
   end
 
-  assign core_reset = test_mode ? ~rst_n : core_reset_sync | core_reset_hold[2];
+  assign core_reset = core_reset_pin | core_reset_sync | core_reset_hold[2];
 
   always_ff @(posedge core_clock) begin
     lane_reset <= core_reset;
