@@ -72,7 +72,7 @@
    "+test=loads +seed=4",
    "+test=load_early +seed=5",
    "+test=completion +seed=6",
-   "+test=reset_core +seed=7",
+   "+test=reset_test_mode,reset_core +seed=7",
    "+test=reset_ring +seed=8",
    "+test=stress +seed=9",
    "+test=ring +seed=10",

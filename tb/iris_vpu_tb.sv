@@ -1926,8 +1926,7 @@ module iris_vpu_tb;
       load_all_registers();
     end
 
-    // the same in test mode, where the reset pin acts without its synchronizer for the shortest
-    // reset that the interface allows there
+    // the same in test mode, where the reset pin acts without its synchronizer
     traffic_left = 200;
     repeat (rng_test.range(60, 200)) next_cycle();
     set_test_mode(1);
@@ -1945,6 +1944,40 @@ module iris_vpu_tb;
     #(0.1);
     test_clocks = value;
     test_mode = value;
+  endtask
+
+  // core resets of one to four cycles in test mode, in mid-traffic and at several points of the
+  // clock cycle, each followed by the first program after a reset and the status
+  task automatic test_reset_test_mode();
+    real offsets[$];
+    int width;
+    real offset;
+    flavor = 0;
+    offsets = '{0.05, 0.3, 0.55, 0.8};
+    load_all_registers();
+    weight_fp = 4;
+    alloc_delay_max = 10;
+    for (int i = 0; i < 2 * offsets.size(); i++) begin
+      width = i % 4 + 1;
+      offset = offsets[(i / 4 + i) % offsets.size()];
+      write_config(8'(rng_ring.range(1, 3)));
+
+      // the test clocks take over in mid-traffic
+      traffic_left = 1000;
+      repeat (rng_test.range(60, 400)) next_cycle();
+      set_test_mode(1);
+      repeat (rng_test.range(1, 40)) next_cycle();
+      if (in_order.size() == 0)
+        fail("test-mode reset test found no operation in flight");
+      $display("test-mode core reset of %0d cycles at %0.1f ns, offset %0.2f, %0d operations in flight, rounding mode %0d",
+               width, $realtime, offset, in_order.size(), ring_config[1:0]);
+      core_reset(width, offset);
+      after_core_reset_program();
+      wait_idle(40000);
+      set_test_mode(0);
+      check_status();
+      load_all_registers();
+    end
   endtask
 
   task automatic ring_reset(int width, bit mid_packet, bit first_cycle);
@@ -2403,21 +2436,34 @@ module iris_vpu_tb;
     store_registers({REGISTERS{1'b1}});
   endtask
 
+  // tests named together, separated by commas, run one after another, each from the default knobs
   task automatic run_test();
-    case (test)
-      "workload":   test_workload();
-      "fp":         test_fp();
-      "int":        test_int();
-      "loads":      test_loads();
-      "load_early": test_load_early();
-      "completion": test_completion();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "stress":     test_stress();
-      "ring":       test_ring();
-      "cases":      test_cases();
-      "banks":      test_banks();
-      default:      fail($sformatf("unknown test %s", test));
+    int start;
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        default_knobs();
+        run_one(test.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
+      "workload":        test_workload();
+      "fp":              test_fp();
+      "int":             test_int();
+      "loads":           test_loads();
+      "load_early":      test_load_early();
+      "completion":      test_completion();
+      "reset_core":      test_reset_core();
+      "reset_ring":      test_reset_ring();
+      "reset_test_mode": test_reset_test_mode();
+      "stress":          test_stress();
+      "ring":            test_ring();
+      "cases":           test_cases();
+      "banks":           test_banks();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
