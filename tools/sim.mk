@@ -5,7 +5,7 @@ SIM_PERIOD_NS ?= 1.176
 
 BENCH_MODEL := model/iris_fp32.sv model/iris_int.sv model/iris_vpu_model.sv
 BENCH_DESIGN ?= $(sort $(wildcard sim/*.sv)) $(sort $(wildcard rtl/*.sv))
-BENCH_RUNS ?= workload:1 fp:2 int:3 loads:4 load_early:5 completion:6 reset_core:7 reset_ring:8 stress:9 ring:10 cases:11 banks:12
+BENCH_RUNS ?= workload:1 fp:2 int:3 loads:4 load_early:5 completion:6 reset_test_mode,reset_core:7 reset_ring:8 stress:9 ring:10 cases:11 banks:12
 
 # $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS,LOG): passes on exit 0 with BENCH PASS as the last line of the log, messages in LOG.err
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) +period_ns=$(SIM_PERIOD_NS) > $(5) 2> $(5).err \
@@ -55,12 +55,17 @@ SCAN_LANE_MAP ?= $(LANE_RESULTS)/scan_chains.txt
 SCAN_TOP_MAP ?= $(TOP_RESULTS)/scan_chains.txt
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
+# $(call cell_models,DIR)
+define cell_models
+	@mkdir -p $(1)/cells
+	@cat $(CELL_MODELS)/asap7sc7p5t_*.v > $(1)/cells/asap7_R.v
+	@for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(1)/cells/asap7_R.v > $(1)/cells/asap7_$$vt.v; done
+endef
+
 define scan_models
 	@for file in $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_LANE_MAP) $(SCAN_TOP_MAP); do \
 	  test -f $$file || { echo "scan: $$file is missing"; exit 1; }; done
-	@mkdir -p $(SCAN_BUILD)/cells
-	@cat $(CELL_MODELS)/asap7sc7p5t_*.v > $(SCAN_BUILD)/cells/asap7_R.v
-	@for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(SCAN_BUILD)/cells/asap7_R.v > $(SCAN_BUILD)/cells/asap7_$$vt.v; done
+	$(call cell_models,$(SCAN_BUILD))
 endef
 
 # $(call scan_list,LANE_NETLIST,FILE_LIST)
@@ -104,3 +109,73 @@ workload-dump:
 	@$(call SIM_RUN,$(SIM_BUILD)/bench.f,iris_vpu_tb,1,+test=workload +seed=1 -vcd $(SIM_BUILD)/workload.vcd +vcd_arrays,$(SIM_BUILD)/workload.log) \
 	  || { tail -20 $(SIM_BUILD)/workload.log; exit 1; }
 	@echo "workload-dump: $(SIM_BUILD)/workload.vcd"
+
+# short test-mode core resets in mid-traffic, nine seeds
+# The base targets run the release 1.1 reset unit, or a top netlist built from it, and pass only
+# when the test catches that fault: at least one seed fails on an assertion or a bench check, and
+# every seed ran to its end.
+RESET_BUILD ?= build/reset_test
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8 9
+RESET_BASE_CLKRST ?= flow/iris_vpu/base/iris_clkrst.sv
+RESET_GATES_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+RESET_GATES_BASE_NETLIST ?= $(TOP_BASE_RESULTS)/6_final.v
+
+# $(call reset_seeds,FILE_LIST,LOG_PREFIX,OPTIONS): one line a seed, the failed seeds left in $$failed
+reset_seeds = failed=; \
+  for seed in $(RESET_SEEDS); do \
+    log=$(2)_$$seed.log; start=$$(date +%s%N); \
+    if $(call SIM_RUN,$(1),iris_vpu_tb,$$seed,$(3) +test=reset_test_mode +seed=$$seed,$$log); then result=pass; else result=FAIL; failed="$$failed $$seed"; fi; \
+    printf 'seed %d  %-4s %7d ms  %s\n' $$seed $$result $$(( ($$(date +%s%N) - start) / 1000000 )) "$$(grep -h '^run ' $$log)"; \
+  done
+
+# $(call reset_all_pass,NAME)
+reset_all_pass = if [ -n "$$failed" ]; then echo "$(1): seeds$$failed failed"; exit 1; fi; echo "$(1): pass (seeds $(RESET_SEEDS))"
+
+# $(call reset_caught,NAME,LOG_PREFIX)
+reset_caught = if [ -z "$$failed" ]; then echo "$(1): every seed passed on the faulty design"; exit 1; fi; \
+  for seed in $$failed; do \
+    log=$(2)_$$seed.log; \
+    grep -v '^- ' $$log | tail -1 | grep -q '^BENCH ' || { echo "$(1): seed $$seed did not run to its end"; tail -3 $$log.err; exit 1; }; \
+    first=$$(grep -m1 -E '^(ERROR: .*\[ProcAssertFail\]|BENCH FAIL)' $$log); \
+    [ -n "$$first" ] || { echo "$(1): seed $$seed failed with no assertion or bench error"; exit 1; }; \
+    echo "seed $$seed: $$first"; \
+  done; \
+  echo "$(1): pass (seeds$$failed failed on the faulty design)"
+
+# $(call reset_gates_list,NETLIST,FILE_LIST)
+reset_gates_list = printf '%s\n' $(foreach vt,R L SL,$(RESET_BUILD)/cells/asap7_$(vt).v) $(CELL_MODELS)/empty.v sim/fakeram_256x64.sv \
+  $(BENCH_MODEL) $(LANE_RTL) $(1) tb/iris_vpu_tb.sv > $(2)
+
+.PHONY: reset-test reset-test-base reset-test-gates reset-test-gates-base
+
+reset-test:
+	@mkdir -p $(RESET_BUILD)
+	@printf '%s\n' $(BENCH_MODEL) $(BENCH_DESIGN) tb/iris_vpu_tb.sv > $(RESET_BUILD)/rtl.f
+	@$(call reset_seeds,$(RESET_BUILD)/rtl.f,$(RESET_BUILD)/rtl,); \
+	$(call reset_all_pass,reset-test)
+
+reset-test-base:
+	@mkdir -p $(RESET_BUILD)
+	@test -f $(RESET_BASE_CLKRST) || { echo "reset-test-base: $(RESET_BASE_CLKRST) is missing"; exit 1; }
+	@printf '%s\n' $(BENCH_MODEL) $(patsubst rtl/iris_clkrst.sv,$(RESET_BASE_CLKRST),$(BENCH_DESIGN)) tb/iris_vpu_tb.sv > $(RESET_BUILD)/base.f
+	@grep -qx '$(RESET_BASE_CLKRST)' $(RESET_BUILD)/base.f && ! grep -qx 'rtl/iris_clkrst.sv' $(RESET_BUILD)/base.f \
+	  || { echo "reset-test-base: the file list does not take the release 1.1 reset unit"; exit 1; }
+	@$(call reset_seeds,$(RESET_BUILD)/base.f,$(RESET_BUILD)/base,); \
+	$(call reset_caught,reset-test-base,$(RESET_BUILD)/base)
+
+# the top as a netlist and the lanes from their RTL, so that only the lanes' assertions remain
+reset-test-gates:
+	@test -n "$(RESET_GATES_NETLIST)" || { echo "reset-test-gates: set RESET_GATES_NETLIST to a top netlist"; exit 1; }
+	@test -f $(RESET_GATES_NETLIST) || { echo "reset-test-gates: $(RESET_GATES_NETLIST) is missing"; exit 1; }
+	$(call cell_models,$(RESET_BUILD))
+	@$(call reset_gates_list,$(RESET_GATES_NETLIST),$(RESET_BUILD)/gates.f)
+	@$(call reset_seeds,$(RESET_BUILD)/gates.f,$(RESET_BUILD)/gates,-nospecify); \
+	$(call reset_all_pass,reset-test-gates)
+
+reset-test-gates-base:
+	@test -n "$(RESET_GATES_BASE_NETLIST)" || { echo "reset-test-gates-base: set RESET_GATES_BASE_NETLIST to the release 1.1 top netlist"; exit 1; }
+	@test -f $(RESET_GATES_BASE_NETLIST) || { echo "reset-test-gates-base: $(RESET_GATES_BASE_NETLIST) is missing"; exit 1; }
+	$(call cell_models,$(RESET_BUILD))
+	@$(call reset_gates_list,$(RESET_GATES_BASE_NETLIST),$(RESET_BUILD)/gates_base.f)
+	@$(call reset_seeds,$(RESET_BUILD)/gates_base.f,$(RESET_BUILD)/gates_base,-nospecify); \
+	$(call reset_caught,reset-test-gates-base,$(RESET_BUILD)/gates_base)
