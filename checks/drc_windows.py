@@ -3,7 +3,8 @@
 
 Each window is clipped out of the GDS into a layout of its own, with only the layers asked for
 (by default M7 to M9 and the vias between them, where the supply mesh lies), and run through the
-deck in batch mode. Clipping cuts shapes at the window's edge, so markers within a margin of the
+deck in batch mode. With a base GDS, the same windows of the base are run too, and only markers
+that the base lacks are judged, for a change made on that base. Clipping cuts shapes at the window's edge, so markers within a margin of the
 edge are counted apart and not judged. Fails where a window has any other marker, where the deck
 leaves no report, or where a window holds no shapes on the layers kept.
 """
@@ -46,7 +47,8 @@ def clip(gds, top, box, out, keep):
 
 
 def markers(report, box, margin):
-    """Markers by rule, and the number that touch the window's edge margin."""
+    """Markers by rule, each as its rule and coordinates, and the number that touch the window's
+    edge margin."""
     tree = ElementTree.parse(report)
     counts = {}
     edge = 0
@@ -67,7 +69,7 @@ def markers(report, box, margin):
         if min(xs) < inner[0] or max(xs) > inner[2] or min(ys) < inner[1] or max(ys) > inner[3]:
             edge += 1
             continue
-        counts[category] = counts.get(category, 0) + 1
+        counts.setdefault(category, set()).add(tuple(numbers))
     return counts, edge
 
 
@@ -85,6 +87,7 @@ def main():
     parser.add_argument("--window", action="append", required=True, help="x0,y0,x1,y1 in um")
     parser.add_argument("--margin", type=float, default=2.0, help="edge margin in um")
     parser.add_argument("--all-layers", action="store_true")
+    parser.add_argument("--against", help="a base GDS: only markers that it lacks in the same window are judged")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     out = Path(args.output)
@@ -92,27 +95,46 @@ def main():
     failed = 0
     for number, text in enumerate(args.window):
         box = [float(value) for value in text.split(",")]
-        gds = out / f"window{number}.gds"
-        report = out / f"window{number}.lyrdb"
-        report.unlink(missing_ok=True)
-        keep = None if args.all_layers else UPPER
-        shapes = clip(args.gds, args.top, box, gds, keep if keep else all_layers(args.gds))
-        log = out / f"window{number}.log"
-        with open(log, "w") as stream:
-            result = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={gds.resolve()}",
-                                     "-rd", f"report_file={report.resolve()}"], stdout=stream, stderr=subprocess.STDOUT)
-        if result.returncode != 0 or not report.is_file():
-            print(f"FAIL window {text}: the deck stopped (exit {result.returncode}), see {log}")
+        found = {}
+        for role, source in [("", args.gds)] + ([("base_", args.against)] if args.against else []):
+            gds = out / f"{role}window{number}.gds"
+            report = out / f"{role}window{number}.lyrdb"
+            report.unlink(missing_ok=True)
+            keep = None if args.all_layers else UPPER
+            shapes = clip(source, args.top, box, gds, keep if keep else all_layers(source))
+            log = out / f"{role}window{number}.log"
+            with open(log, "w") as stream:
+                result = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={gds.resolve()}",
+                                         "-rd", f"report_file={report.resolve()}"], stdout=stream, stderr=subprocess.STDOUT)
+            if result.returncode != 0 or not report.is_file():
+                print(f"FAIL window {text}: the deck stopped on {source} (exit {result.returncode}), see {log}")
+                break
+            if shapes == 0:
+                print(f"FAIL window {text}: no shapes in the window of {source}")
+                break
+            found[role] = (*markers(report, box, args.margin), shapes)
+        if len(found) != (2 if args.against else 1):
             failed += 1
             continue
-        if shapes == 0:
-            print(f"FAIL window {text}: no shapes in the window")
-            failed += 1
-            continue
-        counts, edge = markers(report, box, args.margin)
-        total = sum(counts.values())
-        detail = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "none"
-        print(f"{'ok  ' if total == 0 else 'FAIL'} window {text} um: {total} markers ({detail}), "
+        counts, edge, shapes = found[""]
+        against = ""
+        if args.against:
+            # Markers of a rule that the base's window breaks too are listed, not judged.
+            base = found["base_"][0]
+            new = {rule: items - base.get(rule, set()) for rule, items in counts.items()}
+            gone = sum(len(items - counts.get(rule, set())) for rule, items in base.items())
+            counts = {rule: items for rule, items in new.items() if items and rule not in base}
+            known = {rule: items for rule, items in new.items() if items and rule in base}
+            listed = ", ".join(f"{rule} {len(items)} (base {len(base[rule])})" for rule, items in sorted(known.items()))
+            against = (f" of rules that the base's window does not break; "
+                       f"{sum(len(items) for items in known.values())} new of rules that it breaks ({listed or 'none'}), "
+                       f"{gone} only in the base's;")
+            for rule, items in sorted(known.items()):
+                for item in sorted(items):
+                    print(f"     {rule} at {', '.join(f'{value:.3f}' for value in item[:4])}")
+        total = sum(len(items) for items in counts.values())
+        detail = ", ".join(f"{rule} {len(items)}" for rule, items in sorted(counts.items())) or "none"
+        print(f"{'ok  ' if total == 0 else 'FAIL'} window {text} um: {total} markers{against} ({detail}), "
               f"{edge} more within {args.margin} um of the edge, {shapes} shapes")
         failed += total > 0
     return 1 if failed else 0

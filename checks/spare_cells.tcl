@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. flow spare_change.tcl]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
@@ -53,9 +54,24 @@ while {[gets $map line] >= 0} {
 close $map
 if {![dict size $chained]} { error "$::env(CHAIN_MAP) lists no flop" }
 
+# spares taken by a metal-only change
+set change ""
+set taken [dict create]
+if {[info exists ::env(CHANGE)] && $::env(CHANGE) ne ""} {
+  set change $::env(CHANGE)
+  foreach name [read_spare_change $change] {
+    if {[dict exists $expected $name]} {
+      dict set taken $name [lindex [dict get $expected $name] 0]
+    } else {
+      fail "$change takes $name, which is no spare of the plan"
+    }
+  }
+}
+
 # Every spare stands within 10 um of its island's centre, fixed, as planned. Every input is tied
 # to its island's tie cells, the flops' clocks aside, which hang on the level's clock tree, and no
-# output has a load.
+# output has a load. A taken spare must instead have every input driven by other than its island's
+# tie cells and a load on its output.
 set island_radius 10.0
 set found 0
 set present [dict create]
@@ -87,6 +103,57 @@ foreach inst [$block getInsts] {
     fail "$name is in a scan chain"
   }
   set kind [[$inst getMaster] getName]
+
+  # taken spare in use
+  if {[dict exists $taken $name]} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL"} {
+          fail "$name/$pin is floating"
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [[$other getInst] getName] }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} { lappend drivers [$bterm getName] }
+        }
+        set ties {}
+        foreach driver $drivers {
+          if {$driver in [list spare_${island}_tielo spare_${island}_tiehi]} { lappend ties $driver }
+        }
+        if {[llength $ties]} {
+          fail "$name is listed as taken but $pin is tied to [$net getName] by [join $ties]"
+        } elseif {![llength $drivers]} {
+          fail "$name is listed as taken but $pin is on [$net getName], driven by nothing"
+        }
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        set loads {}
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {$other eq $iterm || [[$other getMTerm] getIoType] eq "OUTPUT"} continue
+            set load [[$other getInst] getName]
+            if {[dict exists $expected $load] && ![dict exists $taken $load]} continue
+            lappend loads $load
+          }
+          foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [$bterm getName] }
+          }
+        }
+        if {![llength $loads]} {
+          fail "$name is listed as taken but $pin drives nothing"
+        }
+      }
+    }
+    continue
+  }
+
+  # untaken spare tied and unloaded
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -130,52 +197,112 @@ dict for {name planned} $expected {
 }
 
 # Every placeable point, sampled every 0.5 um along each row's centre line, lies within 25 um of
-# an island that still holds all its spares.
+# an island that still holds all its untaken spares, and within 25 um of an untaken spare of each
+# cell that the change takes.
 set bound 25.0
 set whole {}
 dict for {island centre} $islands {
   set complete 1
   dict for {name planned} $expected {
-    if {[lindex $planned 1] eq $island && ![dict exists $present $name]} { set complete 0 }
+    if {[lindex $planned 1] eq $island && ![dict exists $present $name] && ![dict exists $taken $name]} { set complete 0 }
   }
   if {$complete} { lappend whole $centre }
 }
-set worst 0
-set worst_at ""
-set points 0
-if {[llength $whole]} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
-    set west [expr {[$box xMin] / $microns}]
-    set east [expr {[$box xMax] / $microns}]
-    set samples [expr {int(ceil(($east - $west) / 0.5))}]
-    for {set i 0} {$i <= $samples} {incr i} {
-      set x [expr {min($west + $i * 0.5, $east)}]
-      set nearest 1e9
-      foreach centre $whole {
-        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
-      }
-      incr points
-      if {$nearest > $worst} {
-        set worst $nearest
-        set worst_at [format "%.2f %.2f" $x $y]
+set targets [list $whole]
+set taken_masters [lsort -unique [dict values $taken]]
+foreach master $taken_masters {
+  set holders {}
+  dict for {island centre} $islands {
+    dict for {name planned} $expected {
+      if {$planned eq [list $master $island] && [dict exists $present $name] && ![dict exists $taken $name]} {
+        lappend holders $centre
+        break
       }
     }
   }
-}
-if {!$points} {
-  fail "no placeable point, or no whole island, to measure"
-} elseif {$worst > $bound} {
-  fail [format "the point at %s lies %.2f um from the nearest whole island, over %.0f um" $worst_at $worst $bound]
+  lappend targets $holders
 }
 
+set worst [lrepeat [llength $targets] 0]
+set worst_at [lrepeat [llength $targets] ""]
+set points 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
+  set west [expr {[$box xMin] / $microns}]
+  set east [expr {[$box xMax] / $microns}]
+  set samples [expr {int(ceil(($east - $west) / 0.5))}]
+  for {set i 0} {$i <= $samples} {incr i} {
+    set x [expr {min($west + $i * 0.5, $east)}]
+    incr points
+    set index 0
+    foreach centres $targets {
+      set nearest Inf
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+      if {$nearest > [lindex $worst $index]} {
+        lset worst $index $nearest
+        lset worst_at $index [format "%.2f %.2f" $x $y]
+      }
+      incr index
+    }
+  }
+}
+if {!$points || ![llength $whole]} {
+  fail "no placeable point, or no whole island, to measure"
+} elseif {[lindex $worst 0] > $bound} {
+  fail [format "the point at %s lies %.2f um from the nearest whole island, over %.0f um" [lindex $worst_at 0] [lindex $worst 0] $bound]
+}
+set index 1
+foreach master $taken_masters {
+  if {![llength [lindex $targets $index]]} {
+    fail "no island holds an untaken $master"
+  } elseif {[lindex $worst $index] > $bound} {
+    fail [format "the point at %s lies %.2f um from the nearest untaken %s, over %.0f um" \
+      [lindex $worst_at $index] [lindex $worst $index] $master $bound]
+  }
+  incr index
+}
+
+# figures
 set counts [dict create]
 dict for {name planned} $expected { dict incr counts [lindex $planned 0] }
-puts [format "%s: %d of %d spares in %d islands, %d whole; farthest placeable point %.2f um from an island (at %s, %d points)" \
-  $level $found [dict size $expected] [dict size $islands] [llength $whole] $worst $worst_at $points]
+set figure [lindex $worst 0]
+if {$figure == Inf} { set figure 0 }
+if {$change eq ""} {
+  puts [format "%s: %d of %d spares in %d islands, %d whole; farthest placeable point %.2f um from an island (at %s, %d points)" \
+    $level $found [dict size $expected] [dict size $islands] [llength $whole] $figure [lindex $worst_at 0] $points]
+} else {
+  puts [format "%s: %d of %d spares in %d islands, %d whole, %d taken; farthest placeable point %.2f um from an island (at %s, %d points)" \
+    $level $found [dict size $expected] [dict size $islands] [llength $whole] [dict size $taken] $figure [lindex $worst_at 0] $points]
+}
 dict for {master count} $counts { puts "  $master $count" }
+if {$change ne ""} {
+  if {[dict size $taken]} {
+    puts "$level: taken by $change: [join [lsort -dictionary [dict keys $taken]]]"
+  } else {
+    puts "$level: no spare taken by $change"
+  }
+}
+set index 1
+foreach master $taken_masters {
+  set figure [lindex $worst $index]
+  if {$figure == Inf} {
+    puts "$level: no untaken $master left"
+  } else {
+    puts [format "%s: farthest placeable point %.2f um from an untaken %s (at %s, %d islands hold one)" \
+      $level $figure $master [lindex $worst_at $index] [llength [lindex $targets $index]]]
+  }
+  incr index
+}
 if {$failures} {
   error "$level: $failures spare-cell failures"
 }
-puts "ok $level: every spare present, at its island, fixed, tied, unloaded and outside the chains, within $bound um of every placeable point"
+if {$change eq ""} {
+  puts "ok $level: every spare present, at its island, fixed, tied, unloaded and outside the chains, within $bound um of every placeable point"
+} else {
+  puts [format "ok %s: every spare present, at its island, fixed and outside the chains, %d tied and unloaded, %d taken and in use, within %s um of every placeable point%s" \
+    $level [expr {[dict size $expected] - [dict size $taken]}] [dict size $taken] $bound \
+    [expr {[dict size $taken] ? ", as is an untaken spare of each taken cell" : ""}]]
+}

@@ -54,11 +54,15 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make scan-sim` | the shift simulation through all 40 chains |
 | `make flat-timing`, `make clock-check`, `make slvt-share` | timing, clock figures and SLVT share across the hierarchy |
 | `make ir-drop`, `make utilization` | static drop at 1.25 times each mode's peak with both levels added, and each level's outline and utilization |
-| `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), the check seen failing on a removed island and a floating input, and pictures with the islands marked |
+| `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), with the spares that the top's change takes in use instead, the check seen failing on a removed island, a floating input, a taken spare left tied, taken spares too far from an untaken one and an unreadable change file, and passing on a spare in use, and pictures with the islands marked |
 | `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, every port of each view SDC timed without the sign-off helper against the project's constraints in a session of its corner alone, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
 | `make reports` | timing of each level and of the flat block in every mode at SS and FF, and the drop, with a summary, in `build/reports/` |
 | `make top-back-chain-crossings` | the final top's scan links between the core and ring clock domains, each of which puts a scan input into a clock crossing and adds two endpoints to those that sign-off's exceptions check counts; `TOP_CHAIN_MAPS` takes other chain maps to compare |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
+| `make top-base-gds`, `make top-change` | the release 1.1 top rebuilt as the base (from the release 1.1 clock and reset unit in `flow/iris_vpu/base/`) and checked against run RL2's checksums, then the metal-only change of release 1.2 on it (`flow/iris_vpu/eco_r16.tcl` with the change file `flow/iris_vpu/eco_r16.txt`), with the flow's final report and GDS |
+| `make change-paths`, `make change-drc`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on a window around each changed net, and pictures of the changed nets |
+| `make mask-compare`, `make mask-compare-selftest` | the release 1.2 GDS against the base, layer by layer, listing every layer that differs and failing on any base layer, and the comparison seen failing on a layout with one cell moved (cases written by `tests/cases/mask_cases.py`) |
+| `make layout-sums-selftest` | the base checksum check seen failing on another layout |
 | `make top-back-pictures` | pictures of the routed top and of its supply mesh |
 
 ## Tools
