@@ -151,8 +151,12 @@ assertion or script that covers the case.
        ends in the top before the lanes' last operand-queue credits arrive, so
        the top counts more than 8 credits (the credit assertion fires in the
        bench with seeds 4 and 5).
-     - The interface requires a core reset in test mode to last at least five
-       cycles of ``scan_clk0``, which covers the lanes' lag. The functional
-       reset is held long enough by its synchronizer and hold.
-     - ``reset_core`` (its test-mode reset of five cycles passes with seeds 1
-       to 9)
+     - Resolved in release 1.2. In test mode the pin asserts the core reset
+       at once and loads its hold, and the synchronizer and hold stretch it
+       as in functional mode, so that the top stays in reset until the
+       lanes' last credits have arrived. The RTL change is made on the
+       routed release 1.1 top in metal, with four spare cells, and the
+       interface's minimum of five cycles is withdrawn.
+     - ``reset_test_mode`` (test-mode resets of 1 to 4 cycles during traffic,
+       seeds 1 to 9, ``make reset-test``), which fails on the release 1.1 RTL
+       and top netlist and passes on release 1.2's; run RL3

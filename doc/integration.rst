@@ -389,9 +389,10 @@ must keep to the following.
      - the hop takes beats from the seventh ``ring_clk`` edge, and a beat
        offered earlier is lost
    * - ``rst_n`` in test mode
-     - 5 ``scan_clk0`` cycles
-     - the synchronizers are bypassed, and the lanes see the reset two
-       cycles after the top
+     - 1 ``scan_clk0`` cycle
+     - the pin asserts the reset at once, and the synchronizer and hold keep
+       it, as after ``rst_n`` in functional mode, until the lanes' last
+       credits have arrived. The lanes leave reset two edges after the top.
 
 Every ready and valid output of a domain is low by the fourth rising edge of
 its clock after its reset pin falls. The core and the load/store unit are reset
@@ -508,7 +509,9 @@ level lies farther than 25 um from an island. The grids and the mix are
 derived in the Iris-VPU plan (Spare cells). The spare-cell map of each level
 (``views/iris_lane/iris_lane_spares.txt``, ``views/iris_vpu/iris_vpu_spares.txt``)
 lists every spare with its cell, the lower-left corner of its placement in um,
-its orientation and its island.
+its orientation and its island. The top's map has a last column, ``state``,
+which reads ``taken`` for the four spares that the release 1.2 change uses and
+``spare`` for the others.
 
 Every input of a spare is tied to its island's tie-low net
 (``spare_<island>_low``, driven by ``spare_<island>_tielo``), and no output has
@@ -527,10 +530,12 @@ spares and the tie nets are marked do-not-touch.
 
 A metal-only change takes a spare as follows.
 
-1. Pick the nearest island that holds the cell, from the map.
+1. Pick the nearest island that holds the cell as ``spare``, from the map, and
+   name it on a ``take`` line of the change file.
 2. Clear the do-not-touch mark of the spare and of its island's tie net, move
    the spare's inputs from the tie net to the nets of the fix, and connect its
-   output to the new load. Unused inputs stay on the tie net.
+   output to the new load. Every input must leave the tie net, because the
+   spare-cell check fails a taken spare with an input still tied.
 3. Route only the nets whose pins changed: start an incremental global route,
    destroy the wires of each touched net, end the incremental route, then run
    detailed routing and fill. The base layers stay as they are.
@@ -539,12 +544,27 @@ A metal-only change takes a spare as follows.
 5. Sign the level off again, with its ``[frozen]`` check keeping the base
    layers of the released layout.
 
+The top's change file is ``flow/iris_vpu/eco_r16.txt`` (make variable
+``TOP_CHANGE``). It holds one action a line, ``take``, ``net`` (a new net),
+``connect`` or ``disconnect``, and ``#`` comments. The check and the map read
+only the ``take`` lines, and any other line stops both. The lane has no
+change.
+
 ``make spare-cells`` checks each final layout against its plan: every spare is
 present, within 10 um of its island's centre, fixed, tied and unloaded, each
 flop clocked from the tree and outside the chains, and every row point lies
-within 25 um of a whole island.
+within 25 um of a whole island. A spare that the change takes must instead be
+in use, with every input on a net driven by other than its island's tie cells
+and a load on its output. An island stays whole while it holds all its untaken
+spares. For each cell of which the change takes a spare, every row point must
+also lie within 25 um of an island that still holds an untaken spare of that
+cell, and the check reports that distance.
 ``make spare-cells-selftest`` shows it failing on a lane with one island
-removed and on a spare with one input left floating.
+removed, on a spare with one input left floating, on a spare listed as taken
+but left tied, on four taken AOI21 spares that leave a row point 81 um from
+the nearest untaken one, and on a change file with an unknown action. It
+passes on a copy of the top in which one spare has taken over the nets of a
+gate.
 
 Hand-off views
 --------------
@@ -585,7 +605,7 @@ record gives the checksum of each.
    * - ``iris_vpu_scan_chains.txt``
      - chain map of the whole block
    * - ``iris_vpu_spares.txt``
-     - spare-cell map: instance, cell, place and island
+     - spare-cell map: instance, cell, place, island and state
 
 The lane's folder holds the same views of ``iris_lane``, which the top's
 netlist and extraction need for flat analysis. ``make views-check`` checks each view

@@ -555,11 +555,13 @@ Ring reset alone (``ring_rst_n``)
    Operations in flight are not disturbed.
 
 Test mode
-   With ``test_mode`` high the reset synchronizers are bypassed, so that the
-   reset pins act directly, and the clocks come from the test clocks. The
-   lanes still see the core reset two cycles after the top, so a core reset in
-   test mode must last at least five cycles of ``scan_clk0``. A shorter one can
-   end in the top before the lanes' last credits have arrived.
+   With ``test_mode`` high the reset pins act directly, without waiting for
+   their synchronizers, and the clocks come from the test clocks. The core
+   reset is still held inside after ``rst_n`` rises, by its synchronizer and
+   hold on ``scan_clk0``, until the lanes, which see it two cycles after the
+   top, are in reset and their last credits have arrived. A core reset of any length from one ``scan_clk0``
+   cycle up, during traffic, therefore leaves every credit count right, and
+   the sequence after it is the one given above for the core reset alone.
 
 Test
 ----
