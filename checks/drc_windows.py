@@ -2,7 +2,8 @@
 """The kit's DRC deck on a few windows of a layout, ahead of the full run.
 
 Each window is clipped out of the GDS into a layout of its own, with only the layers asked for
-(by default M7 to M9 and the vias between them, where the supply mesh lies), and run through the
+(by default M7 to M9 and the vias between them, where the supply mesh lies, or those given), and
+run through the
 deck in batch mode. With a base GDS, the same windows of the base are run too, and only markers
 that the base lacks are judged, for a change made on that base. Clipping cuts shapes at the window's edge, so markers within a margin of the
 edge are counted apart and not judged. Fails where a window has any other marker, where the deck
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("--window", action="append", required=True, help="x0,y0,x1,y1 in um")
     parser.add_argument("--margin", type=float, default=2.0, help="edge margin in um")
     parser.add_argument("--all-layers", action="store_true")
+    parser.add_argument("--layers", help="layer/datatype pairs to keep, separated by commas")
     parser.add_argument("--against", help="a base GDS: only markers that it lacks in the same window are judged")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -101,6 +103,8 @@ def main():
             report = out / f"{role}window{number}.lyrdb"
             report.unlink(missing_ok=True)
             keep = None if args.all_layers else UPPER
+            if args.layers:
+                keep = tuple(tuple(int(part) for part in pair.split("/")) for pair in args.layers.split(","))
             shapes = clip(source, args.top, box, gds, keep if keep else all_layers(source))
             log = out / f"{role}window{number}.log"
             with open(log, "w") as stream:

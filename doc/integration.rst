@@ -566,6 +566,66 @@ the nearest untaken one, and on a change file with an unknown action. It
 passes on a copy of the top in which one spare has taken over the nets of a
 gate.
 
+The release 1.2 change
+----------------------
+
+Release 1.2 changes the top's test-mode core reset, in metal only, on the
+routed top of release 1.1. In release 1.1 the ``rst_n`` pin drove the core
+reset directly in test mode, while the lanes see it two cycles later, so a
+test-mode reset shorter than five ``scan_clk0`` cycles ended in the top before
+the lanes' last operand-queue credits had arrived (Iris-VPU design review,
+R16). In release 1.2 the pin also loads the reset's hold, and the synchronizer
+and hold stretch the reset as in functional mode, so a test-mode core reset of
+any length can be given. Functional mode is unchanged, and so is test: every
+chain shifts as before, and in capture the core reset is still asserted by
+``rst_n``. Capture can now also see the synchronizer and hold flops drive the
+core reset, as they do in functional mode, so a pattern that captures with
+``rst_n`` high must load them with zeros, as the chain map allows.
+
+The change takes four spares of island ``c4r0``, about 14 um south of
+the reset logic, and makes four nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - spare
+     - cell
+     - use
+   * - ``spare_c4r0_07``
+     - ``NAND2x1``
+     - synchronizer or hold, from the two flops' inverted outputs
+       (``r16_reset_stretch``)
+   * - ``spare_c4r0_13``
+     - ``OR2x2``
+     - the old select (``r16_reset_select``, still made by ``_13315_``) or
+       ``r16_reset_stretch``, onto the core reset's net ``_09731_``
+   * - ``spare_c4r0_14``
+     - ``AOI21x1``
+     - the inverse of the hold's load, test mode and ``rst_n`` low or the
+       synchronizer (``r16_hold_keep``), into the data logic of hold bits 1
+       and 2
+   * - ``spare_c4r0_00``
+     - ``INVx1``
+     - the hold's load (``r16_hold_load``), into hold bit 0
+
+Twelve nets were routed again, and no cell was added, removed, moved or
+resized (sign-off's ``frozen`` figures, run RL3). The masks that differ from
+release 1.1 are M1 to M6 and V1 to V5: 479 shapes of the base and 1,346 of
+the new layout on those eleven layers, all in the top cell, and no base layer
+(``make mask-compare``, run RL3). The lane is not changed.
+
+The views that changed are those of the top: its netlist, extraction and GDS,
+its three Liberty views (the minimum period of ``clk`` at SS is that of the
+reset path, see below), four of its nine view SDCs, whose reference registers
+moved, and its spare-cell map. Its LEF and chain map are as in release 1.1,
+and every view of the lane is as in release 1.1.
+
+The worst path through the changed nets at SS is a reset path from the
+synchronizer to the ring's status copy, with +54.5 ps of setup slack in
+``func``, and the worst hold through them at FF is +38.4 ps, from the hold's
+last bit to the next one's scan input (``make change-paths``, run RL3).
+
 Hand-off views
 --------------
 
