@@ -99,7 +99,21 @@ foreach name [dict keys $tie_nets] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_r16_congestion.rpt
 
+# The detailed router would move other nets' wires to make room, so every other routed net is held
+# as fixed while the changed nets are routed, and set back to routed after.
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  if {[$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+puts "[llength $held] other nets held"
 detailed_route -output_drc $::env(REPORTS)/eco_r16_drc.rpt -droute_end_iter 64 -verbose 1
+foreach net $held {
+  $net setWireType ROUTED
+}
 
 # the nets that the change routed, with their extent for the checks and pictures around them
 set nets [open $::env(NETS) w]
