@@ -46,9 +46,10 @@ foreach spare $taken {
 }
 
 # The nets whose pins change lose their wires and are routed again, incrementally from their
-# global routes. No instance is added, removed, moved or resized.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# global routes, on M2 to M6 and the pins' M1, so that M7 and its vias keep their masks. No
+# instance is added, removed, moved or resized.
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 
 set touched [dict create]
@@ -110,7 +111,7 @@ foreach net [$block getNets] {
   }
 }
 puts "[llength $held] other nets held"
-detailed_route -output_drc $::env(REPORTS)/eco_r16_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -top_routing_layer M6 -output_drc $::env(REPORTS)/eco_r16_drc.rpt -droute_end_iter 64 -verbose 1
 foreach net $held {
   $net setWireType ROUTED
 }
