@@ -35,10 +35,10 @@ set_output_delay -clock clk -reference_pin [get_pins {u_pib.copy[0][62]$_DFF_P_/
 set_output_delay -clock clk -reference_pin [get_pins {u_pib.copy[0][62]$_DFF_P_/CLK}] -min 0 [get_ports lsu_* -filter {direction == output}]
 
 # configuration ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -max 2250 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -min 0 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -max 2250 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -min 0 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -max 2250 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -min 0 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -max 2250 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -min 0 [get_ports ring_out_*]
 
 # scan data
 set_input_delay -clock clk -reference_pin [get_pins {u_pib.copy[0][62]$_DFF_P_/CLK}] -max 353 [get_ports scan_in*]
@@ -51,8 +51,8 @@ set_output_delay -clock clk -reference_pin [get_pins {u_pib.copy[0][62]$_DFF_P_/
 # each is bounded by one period of the clock that samples it and has no hold check.
 # Each pin takes an input delay on its own clock only to give the bound a start.
 set_input_delay -clock clk -reference_pin [get_pins {u_pib.copy[0][62]$_DFF_P_/CLK}] 0 [get_ports rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -max 2250 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[3]$_DFF_P_/CLK}] -min 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -max 2250 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out_data[4]$_DFF_P_/CLK}] -min 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
