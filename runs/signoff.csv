@@ -22,11 +22,11 @@ iris_vpu,core_area_um2,32244
 iris_vpu,die_area_um2,188061
 iris_vpu,excepted_endpoints,128
 iris_vpu,exceptions,13
-iris_vpu,hold_slack_ns,0.005327
+iris_vpu,hold_slack_ns,0.005328
 iris_vpu,max_delays_ns,6.176
 iris_vpu,period_ns,1.176
 iris_vpu,power_mw,172.318
-iris_vpu,setup_slack_ns,0.085729
+iris_vpu,setup_slack_ns,0.142578
 iris_vpu,synth_cells,45201
 iris_vpu,timed_endpoints,78688
 iris_vpu,wire_length_um,719556
