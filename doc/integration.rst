@@ -583,7 +583,12 @@ core reset, as they do in functional mode, so a pattern that captures with
 ``rst_n`` high must load them with zeros, as the chain map allows.
 
 The change takes four spares of island ``c4r0``, about 14 um south of
-the reset logic, and makes four nets.
+the reset logic, and makes four nets. The core reset still comes from its
+AND2 (``_13315_``), whose inputs are test mode or synchronizer or hold
+(``_09730_``) and the output of the OR2 ``_13311_``. That OR2 took ``rst_n``
+low or test mode low, and now takes test mode and ``rst_n`` low, or
+synchronizer or hold, so the AND2 gives the same. In functional mode no path
+runs from ``rst_n`` through the OR2, as before.
 
 .. list-table::
    :header-rows: 1
@@ -595,36 +600,42 @@ the reset logic, and makes four nets.
    * - ``spare_c4r0_07``
      - ``NAND2x1``
      - synchronizer or hold, from the two flops' inverted outputs
-       (``r16_reset_stretch``)
-   * - ``spare_c4r0_13``
-     - ``OR2x2``
-     - the old select (``r16_reset_select``, still made by ``_13315_``) or
-       ``r16_reset_stretch``, onto the core reset's net ``_09731_``
-   * - ``spare_c4r0_14``
-     - ``AOI21x1``
-     - the inverse of the hold's load, test mode and ``rst_n`` low or the
+       (``r16_reset_stretch``), into ``_13311_``
+   * - ``spare_c4r0_11``
+     - ``AND2x2``
+     - test mode and ``rst_n`` low (``r16_reset_pin``), into ``_13311_`` and
+       the hold's load
+   * - ``spare_c4r0_09``
+     - ``NOR2x1``
+     - the inverse of the hold's load, neither ``r16_reset_pin`` nor the
        synchronizer (``r16_hold_keep``), into the data logic of hold bits 1
        and 2
    * - ``spare_c4r0_00``
      - ``INVx1``
      - the hold's load (``r16_hold_load``), into hold bit 0
 
-Twelve nets were routed again, and no cell was added, removed, moved or
-resized (sign-off's ``frozen`` figures, run RL3). The masks that differ from
-release 1.1 are M1 to M6 and V1 to V5: 479 shapes of the base and 1,346 of
-the new layout on those eleven layers, all in the top cell, and no base layer
+Each island holds two of each of these cells, so every row point of the top
+still lies within 23.98 um of an untaken spare of every kind
+(``make spare-cells``, run RL3).
+
+Twelve nets, those whose pins changed, were routed again on M2 to M6 with
+every other net held, and no cell was added, removed, moved or resized
+(sign-off's ``frozen`` figures, run RL3). The masks that differ from release
+1.1 are M1 to M6 and V1 to V5: 610 shapes of the base and 1,335 of the new
+layout on those eleven layers, all in the top cell, and no base layer
 (``make mask-compare``, run RL3). The lane is not changed.
 
 The views that changed are those of the top: its netlist, extraction and GDS,
-its three Liberty views (the minimum period of ``clk`` at SS is that of the
-reset path, see below), four of its nine view SDCs, whose reference registers
-moved, and its spare-cell map. Its LEF and chain map are as in release 1.1,
+its three Liberty views (the minimum period of ``clk`` at SS rises from 1,004
+to 1,062 ps), all nine of its view SDCs, whose mean-arrival reference
+registers moved, and its spare-cell map. Its LEF and chain map are as in release 1.1,
 and every view of the lane is as in release 1.1.
 
 The worst path through the changed nets at SS is a reset path from the
-synchronizer to the ring's status copy, with +54.5 ps of setup slack in
-``func``, and the worst hold through them at FF is +38.4 ps, from the hold's
-last bit to the next one's scan input (``make change-paths``, run RL3).
+synchronizer to a register of the segment valid array, with +106.8 ps of
+setup slack in ``func``, and the worst hold through them at FF is +38.6 ps,
+from the hold's last bit to the next one's scan input (``make change-paths``,
+run RL3).
 
 Hand-off views
 --------------

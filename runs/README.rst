@@ -52,4 +52,11 @@ SP1        93a16bc  iris_lane sign-off         +44    0        +8.2   0        0
 SP1        93a16bc  iris_vpu  sign-off         +170   0        +5.3   0        0         9,572    63,375 spares; FAIL: rebuilt, levels, record (excepted endpoints)
 RL2        03f8246  iris_lane release build    +44    0        +8.2   0        0         8,931    32,686 release 1.1: SIGNOFF PASS with --release
 RL2        03f8246  iris_vpu  release build    +170   0        +5.3   0        0         9,572    63,375 release 1.1: SIGNOFF PASS with --release
+EC1        --       iris_vpu  change, checks   --     --       --     --       0         --       --     change: AO22 gives the 1.1 function again
+EC2        --       iris_vpu  change, checks   +105   0        +38.5  --       0         --       --     change: one-cycle gap in the top's reset
+EC3        56eaa70  iris_vpu  change, sign-off +86    0        +5.3   --       0         --       --     change: router moved an untouched net
+EC4        08dd136  iris_vpu  change, checks   --     --       --     --       0         --       --     change: routes up to M7
+EC5        dcff4dc  iris_vpu  change, checks   +58    0        +39    --       0         --       --     change: FAIL spare check (one OR2, AOI21)
+EC6        5db292c  iris_vpu  change, checks   -231   --       +38    --       0         --       --     change: functional path from rst_n
+EC7        dce948b  iris_vpu  change, checks   +107   0        +39    --       0         --       --     the release 1.2 change
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
