@@ -451,6 +451,23 @@ change-drc: $(TOP_FINAL_BUILD)/change.done
 	    END { printf "%.2f,%.2f,%.2f,%.2f", w - 3, s - 3, e + 3, n + 3 }' $(CHANGE_NETS)) \
 	  -o $(CHANGE_DIR)/drc
 
+# the windows' judgement must pass the small metal-only change and fail the same change with a speck
+# of M2 left beside it
+change-drc-selftest:
+	rm -rf $(CHANGE_DIR)/drc_selftest && mkdir -p $(CHANGE_DIR)/drc_selftest
+	$(PYTHON_EXE) tests/cases/mask_cases.py $(CHANGE_DIR)/drc_selftest/cases
+	python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_only.gds --top top \
+	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/metal_only
+	@if python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_speck.gds --top top \
+	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/speck \
+	  > $(CHANGE_DIR)/drc_selftest/speck.log; then \
+	  echo "change-drc-selftest: a speck of M2 went unnoticed"; exit 1; fi
+	@grep -E "^FAIL window .*M2\." $(CHANGE_DIR)/drc_selftest/speck.log || { \
+	  echo "change-drc-selftest: the speck failed for another reason"; cat $(CHANGE_DIR)/drc_selftest/speck.log; exit 1; }
+	@echo "change-drc-selftest: pass (the metal-only change passed, the speck of M2 failed)"
+
 change-picture: $(TOP_FINAL_BUILD)/change.done
 	mkdir -p $(CHANGE_DIR)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL_RESULTS)/6_final.def LANE_LEF=$(TOP_FINAL_VIEWS)/iris_lane.lef NETS=$(CHANGE_NETS) \
@@ -465,7 +482,7 @@ layout-sums-selftest:
 	@grep -m2 FAIL $(CHANGE_DIR)/layout_sums_selftest.log
 	@echo "layout-sums-selftest: pass (the lane's layout failed against the top's sums)"
 
-.PHONY: change-paths change-drc change-picture layout-sums-selftest
+.PHONY: change-paths change-drc change-drc-selftest change-picture layout-sums-selftest
 
 # hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
 # constraints, chain map and spare-cell map

@@ -138,6 +138,13 @@ def metal_only(layout):
     return layout
 
 
+def metal_speck(layout):
+    """The metal-only change with a 10 nm square of M2 left above the new wire."""
+    top = layout.cell("top")
+    draw(layout, top, M2, db.Box(8 * SITE, 4 * ROW + 900, 8 * SITE + 40, 4 * ROW + 940))
+    return layout
+
+
 def cell_moved(layout):
     """Moves the top's first nand one site to the east."""
     top = layout.cell("top")
@@ -163,6 +170,7 @@ def main():
     write(base_layout(), args.folder / "mask_base.gds")
     write(metal_only(base_layout()), args.folder / "mask_metal_only.gds")
     write(cell_moved(base_layout()), args.folder / "mask_cell_moved.gds")
+    write(metal_speck(metal_only(base_layout())), args.folder / "mask_metal_speck.gds")
 
 
 if __name__ == "__main__":

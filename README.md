@@ -60,7 +60,7 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make top-back-chain-crossings` | the final top's scan links between the core and ring clock domains, each of which puts a scan input into a clock crossing and adds two endpoints to those that sign-off's exceptions check counts; `TOP_CHAIN_MAPS` takes other chain maps to compare |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
 | `make top-base-gds`, `make top-change` | the release 1.1 top rebuilt as the base (from the release 1.1 clock and reset unit in `flow/iris_vpu/base/`) and checked against run RL2's checksums, then the metal-only change of release 1.2 on it (`flow/iris_vpu/eco_r16.tcl` with the change file `flow/iris_vpu/eco_r16.txt`), with the flow's final report and GDS |
-| `make change-paths`, `make change-drc`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on the changed nets' common extent (V0 to M7) with only the markers that the same window of the base lacks judged, and pictures of the changed nets |
+| `make change-paths`, `make change-drc`, `make change-drc-selftest`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on the changed nets' common extent (V0 to M7) with only the markers that the same window of the base lacks judged, that judgement seen failing on a speck of M2 beside a small metal-only change, and pictures of the changed nets |
 | `make reset-test`, `make reset-test-base`, `make reset-test-gates`, `make reset-test-gates-base` | the bench's test of test-mode core resets of one to four cycles in traffic with seeds 1 to 9, on the RTL, on the release 1.1 reset unit (must fail), on the final top netlist and on the release 1.1 top netlist (must fail), the lanes from their RTL at gate level |
 | `make mask-compare`, `make mask-compare-selftest` | the release 1.2 GDS against the base, layer by layer, listing every layer that differs and failing on any base layer, and the comparison seen failing on a layout with one cell moved (cases written by `tests/cases/mask_cases.py`) |
 | `make layout-sums-selftest` | the base checksum check seen failing on another layout |
