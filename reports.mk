@@ -6,6 +6,9 @@ REPORTS ?= build/reports
 REPORT_TOP_BUILD ?= $(TOP_FINAL_BUILD)
 REPORT_TOP_RESULTS = $(REPORT_TOP_BUILD)/flow/results/asap7/iris_vpu/base
 REPORT_LANE_VIEWS ?= $(REPORT_TOP_BUILD)/lane_views
+# The final top is made by the change stage, whose stamp is change.inputs; a top built by the flow's
+# own final stage (the base, say) has final.inputs.
+REPORT_TOP_STAMP ?= $(REPORT_TOP_BUILD)/$(if $(filter $(TOP_FINAL_BUILD),$(REPORT_TOP_BUILD)),change,final).inputs
 REPORT_SESSIONS = func_SS func_FF shift_SS shift_FF capture_SS capture_FF
 REPORT_LAYOUTS = $(LANE_RESULTS)/6_final.odb $(REPORT_TOP_RESULTS)/6_final.odb
 
@@ -49,7 +52,7 @@ $(REPORTS)/passed: $(REPORTS).inputs
 	rm -rf $(addprefix $(REPORTS)/,iris_lane iris_vpu flat ir ir.rpt ir.tsv summary.txt passed)
 	mkdir -p $(addprefix $(REPORTS)/,iris_lane iris_vpu flat ir)
 	python3 checks/reports.py inputs --level iris_lane $(LANE_RESULTS) --level iris_vpu $(REPORT_TOP_RESULTS) \
-	  --stamp $(LANE_BUILD)/final.inputs --stamp $(REPORT_TOP_BUILD)/final.inputs --stamp $(LANE_BUILD)/abstract.inputs \
+	  --stamp $(LANE_BUILD)/final.inputs --stamp $(REPORT_TOP_STAMP) --stamp $(LANE_BUILD)/abstract.inputs \
 	  $(foreach corner,SS FF,--view $(REPORT_LANE_VIEWS)/iris_lane_$(corner).lib=$(LANE_ABSTRACT)/iris_lane_$(corner).lib)
 	$(report_level_sessions)
 	$(report_flat_sessions)
