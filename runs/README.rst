@@ -59,4 +59,6 @@ EC4        08dd136  iris_vpu  change, checks   --     --       --     --       0
 EC5        dcff4dc  iris_vpu  change, checks   +58    0        +39    --       0         --       --     change: FAIL spare check (one OR2, AOI21)
 EC6        5db292c  iris_vpu  change, checks   -231   --       +38    --       0         --       --     change: functional path from rst_n
 EC7        dce948b  iris_vpu  change, checks   +107   0        +39    --       0         --       --     the release 1.2 change
+RL3        cc1ea97  iris_lane release build    +44    0        +8.2   0        0         8,931    32,686 release 1.2: SIGNOFF PASS with --release, as RL2
+RL3        cc1ea97  iris_vpu  release build    +143   0        +5.3   0        0         9,572    63,375 release 1.2: SIGNOFF PASS with --release, frozen passes
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
