@@ -98,6 +98,9 @@ def main():
     for number, text in enumerate(args.window):
         box = [float(value) for value in text.split(",")]
         found = {}
+        # The window of the layout and that of the base are clipped first and then checked side by
+        # side, one deck process each.
+        runs = []
         for role, source in [("", args.gds)] + ([("base_", args.against)] if args.against else []):
             gds = out / f"{role}window{number}.gds"
             report = out / f"{role}window{number}.lyrdb"
@@ -107,15 +110,19 @@ def main():
                 keep = tuple(tuple(int(part) for part in pair.split("/")) for pair in args.layers.split(","))
             shapes = clip(source, args.top, box, gds, keep if keep else all_layers(source))
             log = out / f"{role}window{number}.log"
-            with open(log, "w") as stream:
-                result = subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={gds.resolve()}",
-                                         "-rd", f"report_file={report.resolve()}"], stdout=stream, stderr=subprocess.STDOUT)
-            if result.returncode != 0 or not report.is_file():
-                print(f"FAIL window {text}: the deck stopped on {source} (exit {result.returncode}), see {log}")
-                break
+            stream = open(log, "w")
+            process = subprocess.Popen(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={gds.resolve()}",
+                                        "-rd", f"report_file={report.resolve()}"], stdout=stream, stderr=subprocess.STDOUT)
+            runs.append((role, source, report, log, shapes, stream, process))
+        for role, source, report, log, shapes, stream, process in runs:
+            code = process.wait()
+            stream.close()
+            if code != 0 or not report.is_file():
+                print(f"FAIL window {text}: the deck stopped on {source} (exit {code}), see {log}")
+                continue
             if shapes == 0:
                 print(f"FAIL window {text}: no shapes in the window of {source}")
-                break
+                continue
             found[role] = (*markers(report, box, args.margin), shapes)
         if len(found) != (2 if args.against else 1):
             failed += 1
