@@ -442,15 +442,10 @@ change-paths: $(TOP_FINAL_BUILD)/change.done
 # the mask comparison shows. The deck's markers of rules that stock cells and routes break fill
 # every window, so only those that the same window of the base lacks are judged.
 CHANGE_DRC_LAYERS = 18/0,19/0,21/0,20/0,25/0,30/0,35/0,40/0,45/0,50/0,55/0,60/0,65/0,70/0
-# The window is flat, and the deck's hierarchical mode checks it on one core in over an hour a
-# layout; flat tiles of 10 um with a 1 um border on 6 threads each do it in minutes. Tiles split a
-# marker that crosses a tile line, in both layouts alike. CHANGE_DRC_TILES= runs the deck as it is.
-CHANGE_DRC_TILES ?= 10
-CHANGE_DRC_OPTIONS = $(if $(CHANGE_DRC_TILES),--tiles $(CHANGE_DRC_TILES) --threads 6)
 change-drc: $(TOP_FINAL_BUILD)/change.done
 	python3 checks/drc_windows.py $(TOP_FINAL_RESULTS)/6_final.gds --top iris_vpu --layers $(CHANGE_DRC_LAYERS) \
 	  --against $(TOP_BASE_RESULTS)/6_final.gds \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(CHANGE_DRC_OPTIONS) \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
 	  --window $$(awk -F'\t' 'NR == 2 { w = $$2; s = $$3; e = $$4; n = $$5 } \
 	    NR > 2 { w = $$2 < w ? $$2 : w; s = $$3 < s ? $$3 : s; e = $$4 > e ? $$4 : e; n = $$5 > n ? $$5 : n } \
 	    END { printf "%.2f,%.2f,%.2f,%.2f", w - 3, s - 3, e + 3, n + 3 }' $(CHANGE_NETS)) \
@@ -463,10 +458,10 @@ change-drc-selftest:
 	$(PYTHON_EXE) tests/cases/mask_cases.py $(CHANGE_DIR)/drc_selftest/cases
 	python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_only.gds --top top \
 	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(CHANGE_DRC_OPTIONS) --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/metal_only
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/metal_only
 	@if python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_speck.gds --top top \
 	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(CHANGE_DRC_OPTIONS) --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/speck \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/speck \
 	  > $(CHANGE_DIR)/drc_selftest/speck.log; then \
 	  echo "change-drc-selftest: a speck of M2 went unnoticed"; exit 1; fi
 	@grep -E "^FAIL window .*M2\." $(CHANGE_DIR)/drc_selftest/speck.log || { \

@@ -74,22 +74,6 @@ def markers(report, box, margin):
     return counts, edge
 
 
-def write_tiled_deck(source, target, size, threads):
-    """A run-time copy of the deck that checks in flat tiles. The window is flat already, so the
-    deck's hierarchical mode gains nothing and runs on one core. The rules kept for the change's
-    layers reach a few tens of nm, well inside the 1 um border of each tile."""
-    text = Path(source).read_text()
-    lines = text.split("\n")
-    deep = [number for number, line in enumerate(lines) if line.strip() == "deep"]
-    count = [number for number, line in enumerate(lines) if line.strip().startswith("threads(")]
-    if len(deep) != 1 or len(count) != 1:
-        raise SystemExit(f"FAIL {source}: expected one 'deep' and one 'threads(' line, "
-                         f"found {len(deep)} and {len(count)}")
-    lines[deep[0]] = f"tiles({size}.um)\ntile_borders(1.um)"
-    lines[count[0]] = f"threads({threads})"
-    Path(target).write_text("\n".join(lines))
-
-
 def all_layers(gds):
     layout = db.Layout()
     layout.read(gds)
@@ -106,17 +90,10 @@ def main():
     parser.add_argument("--all-layers", action="store_true")
     parser.add_argument("--layers", help="layer/datatype pairs to keep, separated by commas")
     parser.add_argument("--against", help="a base GDS: only markers that it lacks in the same window are judged")
-    parser.add_argument("--tiles", type=float, help="check each window flat in tiles of this size (um), "
-                        "with a 1 um border, in place of the deck's hierarchical mode")
-    parser.add_argument("--threads", type=int, default=8, help="threads of each deck process with --tiles")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     out = Path(args.output)
     out.mkdir(parents=True, exist_ok=True)
-    deck = args.deck
-    if args.tiles:
-        deck = str(out / "tiled.lydrc")
-        write_tiled_deck(args.deck, deck, args.tiles, args.threads)
     failed = 0
     for number, text in enumerate(args.window):
         box = [float(value) for value in text.split(",")]
@@ -134,7 +111,7 @@ def main():
             shapes = clip(source, args.top, box, gds, keep if keep else all_layers(source))
             log = out / f"{role}window{number}.log"
             stream = open(log, "w")
-            process = subprocess.Popen(["klayout", "-b", "-r", deck, "-rd", f"in_gds={gds.resolve()}",
+            process = subprocess.Popen(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={gds.resolve()}",
                                         "-rd", f"report_file={report.resolve()}"], stdout=stream, stderr=subprocess.STDOUT)
             runs.append((role, source, report, log, shapes, stream, process))
         for role, source, report, log, shapes, stream, process in runs:
