@@ -55,10 +55,10 @@ checks.
    * - ``make change-drc`` as on the release commit (the deck's own mode,
        one layout after the other)
      - 00:07:55
-     - the changed layout at about 01:35; the base's not finished when this
+     - the changed layout at 01:31:51 (84 minutes); the base's not finished when this
        record was written
    * - ``make change-drc`` at commit a6259e4 (tiles, both layouts side by
-       side), in the same clone
+       side), in the same clone; not relied upon (below)
      - 01:29:36
      - 01:37:34
    * - ``make change-drc-selftest``, the reset tests on the RTL, on the
@@ -193,18 +193,19 @@ new AND2 output ``r16_reset_pin`` and ``_09726_`` for hold.
 
 ``make change-drc`` runs the kit's deck on the changed nets' common extent with
 3 um around it, on V0 to M7, in both layouts, and judges only markers of rules
-that the base's same window does not break. As the release commit had it, the
-deck ran in its own hierarchical mode on the flat window, one layout after the
+that the base's same window does not break. As the release commit has it, the
+deck runs in its own hierarchical mode on the flat window, one layout after the
 other, on one core: started at 00:07:55, it finished the changed layout's
-window at about 01:35 and was still checking the base's at the time of this
-record. Commit 8d76108 checks the two windows side by side, and commit
-a6259e4 checks each in flat tiles of 10 um with a 1 um border on six threads,
-from a run-time copy of the deck in the output folder; on an 8 by 8 um window
-of the change, tiles of 3 um had given the same verdict and the same judged
-markers as the deck as it is, in both layouts, and split markers that cross
-a tile line (5,019 markers near that window's edge against 4,932). At
-a6259e4, in the same clone (``make change-drc CHANGE_DIR=build/change_tiled``,
-01:29:36 to 01:37:34)::
+window at 01:31:51 (84 minutes), with 22,145 markers away from the window's
+edge, and was still checking the base's at the time of this record
+(started at 01:32:10).
+
+To have a verdict sooner, commit a6259e4 ran each layout's deck in flat tiles
+of 10 um with a 1 um border on six threads, from a run-time copy of the deck,
+both layouts side by side (commit 8d76108). On an 8 by 8 um window of the
+change, tiles of 3 um had given the same verdict and judged markers as the
+deck as it is. On the whole window, in the same clone (01:29:36 to
+01:37:34), it gave::
 
    ok   window 48.94,169.02,157.59,207.22 um: 0 markers of rules that the base's
         window does not break; 100 new of rules that it breaks (M2.A.1 2 (base 3260),
@@ -213,9 +214,13 @@ a6259e4, in the same clone (``make change-drc CHANGE_DIR=build/change_tiled``,
         M5.W.5 32 (base 6177)), 45 only in the base's; 25661 more within 2.0 um
         of the edge, 520231 shapes
 
-The 100 markers of rules that the base's window breaks thousands of times lie
-at via landings and wire ends of the new routes, as in the change trials
-(runs EC1 to EC7), and are listed, not judged.
+Set against the untiled run on the changed layout, the tiled run had split
+markers at tile lines and lost 8: 6 of M4.S.4 and 2 of M6.S.4, tip-to-tip rules
+that the deck checks with a notch after a sizing, at points away from any tile
+line (for example 123.213, 180.384 um). A tiled verdict can thus pass what the
+deck fails, so it is not taken as the change's DRC result, and commit 712d188
+returns ``make change-drc`` to the deck's own mode, keeping the two layouts side
+by side.
 
 The reset tests
 ---------------
@@ -463,9 +468,9 @@ Not run or not met
 
 - ``make reports`` failed on the release commit, as above; it passed at commit
   00e428b, which changes only ``reports.mk``, on the same build.
-- ``make change-drc`` as the release commit has it had not finished when this
-  record was written; its verdict comes from commit a6259e4's tiled run on the
-  same build, whose markers are split at tile lines.
+- ``make change-drc`` as the release commit has it had not given a verdict when
+  this record was written (started at 01:32:10); the tiled run's pass is not relied
+  upon, since tiles lost 8 markers that the deck finds.
 - The spare flops take their clock from the level's tree, so their clock pins
   toggle (28 in each lane, 56 at the top), as in release 1.1. None was taken.
 - The two surviving mutants stay (run M4).

@@ -62,7 +62,7 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 | `make top-back-chain-crossings` | the final top's scan links between the core and ring clock domains, each of which puts a scan input into a clock crossing and adds two endpoints to those that sign-off's exceptions check counts; `TOP_CHAIN_MAPS` takes other chain maps to compare |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
 | `make top-base-gds`, `make top-change` | the release 1.1 top rebuilt as the base (from the release 1.1 clock and reset unit in `flow/iris_vpu/base/`) and checked against run RL2's checksums, then the metal-only change of release 1.2 on it (`flow/iris_vpu/eco_r16.tcl` with the change file `flow/iris_vpu/eco_r16.txt`), with the flow's final report and GDS |
-| `make change-paths`, `make change-drc`, `make change-drc-selftest`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on the changed nets' common extent (V0 to M7, in flat tiles of 10 um on six threads a layout) with only the markers that the same window of the base lacks judged, that judgement seen failing on a speck of M2 beside a small metal-only change, and pictures of the changed nets |
+| `make change-paths`, `make change-drc`, `make change-drc-selftest`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on the changed nets' common extent (V0 to M7, both layouts side by side) with only the markers that the same window of the base lacks judged, that judgement seen failing on a speck of M2 beside a small metal-only change, and pictures of the changed nets |
 | `make reset-test`, `make reset-test-base`, `make reset-test-gates`, `make reset-test-gates-base` | the bench's test of test-mode core resets of one to four cycles in traffic with seeds 1 to 9, on the RTL, on the release 1.1 reset unit (must fail), on the final top netlist and on the release 1.1 top netlist (must fail), the lanes from their RTL at gate level |
 | `make mask-compare`, `make mask-compare-selftest` | the release 1.2 GDS against the base, layer by layer, listing every layer that differs and failing on any base layer, and the comparison seen failing on a layout with one cell moved (cases written by `tests/cases/mask_cases.py`) |
 | `make layout-sums-selftest` | the base checksum check seen failing on another layout |
@@ -93,7 +93,7 @@ The following are not met or rest on an estimate:
 - `make reports` stopped on the release commit's clean build at its input check, because it looked for the top's `final.inputs`, which only a build before the change stage writes (the development folder still had one). Commit 00e428b, which changes only `reports.mk`, makes it read the change stage's stamp; at that commit, on the same build, `make reports` and its self-test passed. No clean `make signoff RELEASE=1` has been run on commit 00e428b or on any later commit.
 - The top's sign-off setup fell from +170.3 to +142.6 ps, and the top's own func setup in `make reports` from +166.9 to +106.8 ps, on the new reset path through the spares. Both are met.
 - Flat capture hold at FF at the ring outputs is +3.36 ps (+0.15 ps in release 1.1, with the same cells on the path): met, with little margin.
-- The change's own DRC run (`make change-drc`) covers one window over all changed nets on V0 to M7 only, and judges only markers of rules that the same window of the base does not break; the base layers rest on the mask comparison. As the release commit has it, the deck runs on one core and had not finished both layouts when the record was written; commit a6259e4 runs it in flat tiles of 10 um on six threads a layout, which passed on the RL3 build in 8 minutes with 100 markers of rules that the base's window also breaks listed and not judged, and splits markers at tile lines (run RL3).
+- The change's own DRC run (`make change-drc`) covers one window over all changed nets on V0 to M7 only, and judges only markers of rules that the same window of the base does not break; the base layers rest on the mask comparison. The deck runs on one core, over 80 minutes a layout; on the RL3 build it finished the changed layout in 84 minutes and had not finished the base's when the record was written, so the change has no DRC verdict of its own yet. A run in flat tiles gave a pass in 8 minutes but lost 8 markers that the deck finds (M4.S.4, M6.S.4), so it is not relied upon (run RL3).
 - The mask comparison's self-test cases, a GDS with one cell moved among them, are written by `tests/cases/mask_cases.py` each time the self-test runs, since the project commits no GDS; the generator is committed, the GDS files are not.
 - The spare flops take their clock from the level's tree, so their clock pins toggle (28 in each lane, 56 at the top), where the plan meant every spare pin to be still (run SP1).
 - Two mutants survive at the top and one of them in the lane, which no port-level test can see (runs M3 and M4).
