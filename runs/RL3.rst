@@ -222,6 +222,15 @@ deck fails, so it is not taken as the change's DRC result, and commit 712d188
 returns ``make change-drc`` to the deck's own mode, keeping the two layouts side
 by side.
 
+What can be read off the finished parts, short of the run's own verdict: every
+tiled marker of the changed layout touches an untiled one of its rule, so the
+tiled run lost markers but made none up; the changed layout's untiled markers
+fall in 14 rules (M2.A.1, M2.S.2, M2.S.6, M2.W.1, M3.A.1, M3.S.6, M4.S.3,
+M4.S.4, M4.S.5, M5.S.2, M5.S.5, M5.W.5, M6.S.3, M6.S.4), and the base's tiled
+window holds markers of each of them. By the check's rule, which judges only
+rules that the base's window does not break, that points to a pass; it is an
+inference from the tiled base and not a result of ``make change-drc``.
+
 The reset tests
 ---------------
 

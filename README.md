@@ -93,7 +93,7 @@ The following are not met or rest on an estimate:
 - `make reports` stopped on the release commit's clean build at its input check, because it looked for the top's `final.inputs`, which only a build before the change stage writes (the development folder still had one). Commit 00e428b, which changes only `reports.mk`, makes it read the change stage's stamp; at that commit, on the same build, `make reports` and its self-test passed. No clean `make signoff RELEASE=1` has been run on commit 00e428b or on any later commit.
 - The top's sign-off setup fell from +170.3 to +142.6 ps, and the top's own func setup in `make reports` from +166.9 to +106.8 ps, on the new reset path through the spares. Both are met.
 - Flat capture hold at FF at the ring outputs is +3.36 ps (+0.15 ps in release 1.1, with the same cells on the path): met, with little margin.
-- The change's own DRC run (`make change-drc`) covers one window over all changed nets on V0 to M7 only, and judges only markers of rules that the same window of the base does not break; the base layers rest on the mask comparison. The deck runs on one core, over 80 minutes a layout; on the RL3 build it finished the changed layout in 84 minutes and had not finished the base's when the record was written, so the change has no DRC verdict of its own yet. A run in flat tiles gave a pass in 8 minutes but lost 8 markers that the deck finds (M4.S.4, M6.S.4), so it is not relied upon (run RL3).
+- The change's own DRC run (`make change-drc`) covers one window over all changed nets on V0 to M7 only, and judges only markers of rules that the same window of the base does not break; the base layers rest on the mask comparison. The deck runs on one core, over 80 minutes a layout; on the RL3 build it finished the changed layout in 84 minutes and had not finished the base's when the record was written, so the change has no DRC verdict of its own yet; each of the 14 rules that the changed layout breaks there is also broken in the base's window of the tiled run, which points to a pass and is not one. A run in flat tiles gave a pass in 8 minutes but lost 8 markers that the deck finds (M4.S.4, M6.S.4), so it is not relied upon (run RL3).
 - The mask comparison's self-test cases, a GDS with one cell moved among them, are written by `tests/cases/mask_cases.py` each time the self-test runs, since the project commits no GDS; the generator is committed, the GDS files are not.
 - The spare flops take their clock from the level's tree, so their clock pins toggle (28 in each lane, 56 at the top), where the plan meant every spare pin to be still (run SP1).
 - Two mutants survive at the top and one of them in the lane, which no port-level test can see (runs M3 and M4).
