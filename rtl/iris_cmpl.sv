@@ -3,6 +3,7 @@ module iris_cmpl #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic [15:0]                 entry_finished,
   input  logic [15:0][7:0]            entry_tag,
   input  logic [15:0][4:0]            entry_flags,
@@ -105,7 +106,19 @@ module iris_cmpl #(
 
   assign released = {entry_release, load_release};
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (released & (released - 1'b1)) == '0);
 
 endmodule

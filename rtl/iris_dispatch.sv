@@ -145,7 +145,8 @@ module iris_dispatch (
   end
 
   assign entries_claimed = {2'd0, allocate} + 3'd1;
-  assign records_claimed = {2'd0, record_push} + 3'd1;
+  // a record that the load queue takes in this cycle is free for the next dispatch
+  assign records_claimed = {2'd0, record_push} + 3'd1 - {2'd0, record_pop};
   assign ready_if_idle = config_ready
                        & ({2'd0, free_count} >= {4'd0, entries_claimed})
                        & ({4'd0, record_count} + {4'd0, records_claimed} <= 7'd4);

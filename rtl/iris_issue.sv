@@ -1,6 +1,7 @@
 module iris_issue (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             select_valid,
   input  logic [3:0]       select_entry,
   input  logic [1:0]       select_kind,
@@ -134,24 +135,36 @@ module iris_issue (
   assign load_write_lqid = load_report_lqid;
   assign load_write_seg = load_report_seg;
 
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lockstep
   for (genvar lane = 1; lane < 8; lane++) begin : g_lockstep
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       wb_cmp_valid[lane] == wb_cmp_valid[0]
       && (!wb_cmp_valid[0] || (wb_cmp_entry[lane] == wb_cmp_entry[0]
                                && wb_cmp_dst[lane] == wb_cmp_dst[0]
                                && wb_cmp_seg[lane] == wb_cmp_seg[0])));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       wb_ld_valid[lane] == wb_ld_valid[0]
       && (!wb_ld_valid[0] || (wb_ld_lqid[lane] == wb_ld_lqid[0]
                               && wb_ld_seg[lane] == wb_ld_seg[0])));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       crd_opq[lane] == crd_opq[0] && crd_ld[lane] == crd_ld[0]);
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     compute_valid == $past(&wb_cmp_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     operand_credits <= 4'd8 && !(iss_valid && operand_credits == 4'd0));
 
 endmodule

@@ -244,7 +244,7 @@ module iris_lane (
   logic [1:0][63:0] forward_data;
   logic             load_pending;
   logic             load_read;
-  logic             load_full;
+  logic             load_urgent;
   logic [4:0]       load_bank;
   logic [7:0]       load_row;
   logic             load_blocked;
@@ -283,7 +283,7 @@ module iris_lane (
     .forward_entry       (forward_entry),
     .forward_data        (forward_data),
     .load_pending  (load_pending),
-    .load_full     (load_full),
+    .load_urgent   (load_urgent),
     .load_blocked  (load_blocked),
     .load_bank     (load_bank),
     .load_row      (load_row),
@@ -308,7 +308,7 @@ module iris_lane (
     .ld_data      (ld_data),
     .load_pending (load_pending),
     .load_read    (load_read),
-    .load_full    (load_full),
+    .load_urgent  (load_urgent),
     .load_blocked (load_blocked),
     .load_bank    (load_bank),
     .load_row     (load_row),
@@ -337,6 +337,7 @@ module iris_lane (
   lane_arbiter u_arbiter (
     .clk           (clk),
     .rst           (reset),
+    .scan_en       (scan_en),
     .read_valid    (read_valid),
     .read_bank     (read_bank),
     .read_row      (read_row),
@@ -356,7 +357,7 @@ module iris_lane (
     .result_direct (result_direct),
     .load_pending  (load_pending),
     .load_read     (load_read),
-    .load_full     (load_full),
+    .load_urgent   (load_urgent),
     .load_blocked  (load_blocked),
     .load_bank     (load_bank),
     .load_row      (load_row),
@@ -373,6 +374,7 @@ module iris_lane (
   lane_regfile u_regfile (
     .clk           (clk),
     .rst           (reset),
+    .scan_en       (scan_en),
     .bank_enable   (bank_enable),
     .bank_write    (bank_write),
     .bank_address  (bank_address),
@@ -389,10 +391,17 @@ module iris_lane (
     .merge_word    (merge_word)
   );
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // the arithmetic units must match the side information
   a_result_timing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen)

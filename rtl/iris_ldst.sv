@@ -224,16 +224,28 @@ module iris_ldst (
     store_taken_seg <= lsu_st_seg;
   end
 
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lockstep and capacity
   for (genvar lane = 1; lane < 8; lane++) begin : g_lockstep
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       st_valid[lane] == st_valid[0]
       && (!st_valid[0] || (st_entry[lane] == st_entry[0] && st_seg[lane] == st_seg[0])));
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(queue_push && !queue_pop && queue_count == 3'(QueueSlots)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     load_credits <= 4'd8 && store_credits <= 4'd8);
 
 endmodule

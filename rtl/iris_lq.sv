@@ -3,6 +3,7 @@ module iris_lq #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
   input  logic                        lsu_alloc_valid,
   output logic                        lsu_alloc_ready,
   output logic [3:0]                  lsu_alloc_lqid,
@@ -272,14 +273,26 @@ module iris_lq #(
 
   assign load_lookup_dst = load_lookup(load_lookup_lqid);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !alloc_valid || (record_count != 3'd0 && alloc_tag == record_tag));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !load_write_valid || (load_write_lqid < 4'(Entries) && current != 7'd0));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !fire || (granted & load_valid) == '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !row_event || $onehot(row_pick));
 
 endmodule

@@ -1,6 +1,7 @@
 module iris_pib (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             allocate,
   input  logic [15:0]      allocate_entry,
   input  logic [1:0]       op_kind,
@@ -142,6 +143,18 @@ module iris_pib (
     end
   end
 
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // entry state
   for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
     logic new_entry;
@@ -211,16 +224,16 @@ module iris_pib (
 
     assign entry_finished[entry] = entry_valid[entry] & (&done[entry]);
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !new_entry || !entry_valid[entry]);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !compute_hit || (entry_valid[entry] && issued[entry][compute_seg] && !done[entry][compute_seg]));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !store_hit || (entry_valid[entry] && store_entry[entry]
                      && issued[entry][store_taken_seg] && !done[entry][store_taken_seg]));
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (win & (win - 16'd1)) == 16'd0);
 
 endmodule

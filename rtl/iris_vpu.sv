@@ -237,6 +237,7 @@ module iris_vpu #(
   iris_vsa u_vsa (
     .clk(core_clock),
     .rst(core_reset),
+    .scan_en(scan_en),
     .clear(clear),
     .clear_register(clear_register),
     .clear_row(clear_row),
@@ -254,6 +255,7 @@ module iris_vpu #(
   iris_pib u_pib (
     .clk(core_clock),
     .rst(core_reset),
+    .scan_en(scan_en),
     .allocate(allocate),
     .allocate_entry(allocate_entry),
     .op_kind(op_kind),
@@ -306,6 +308,7 @@ module iris_vpu #(
   iris_issue u_issue (
     .clk(core_clock),
     .rst(core_reset),
+    .scan_en(scan_en),
     .select_valid(select_valid),
     .select_entry(select_entry),
     .select_kind(select_kind),
@@ -357,6 +360,7 @@ module iris_vpu #(
   ) u_lq (
     .clk(core_clock),
     .rst(core_reset),
+    .scan_en(scan_en),
     .lsu_alloc_valid(lsu_alloc_valid),
     .lsu_alloc_ready(lsu_alloc_ready),
     .lsu_alloc_lqid(lsu_alloc_lqid),
@@ -432,6 +436,7 @@ module iris_vpu #(
   ) u_cmpl (
     .clk(core_clock),
     .rst(core_reset),
+    .scan_en(scan_en),
     .entry_finished(entry_finished),
     .entry_tag(entry_tag),
     .entry_flags(entry_flags),

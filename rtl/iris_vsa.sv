@@ -1,6 +1,7 @@
 module iris_vsa (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic            clear,
   input  logic [5:0]      clear_register,
   input  logic [31:0]     clear_row,
@@ -50,17 +51,29 @@ module iris_vsa (
     end
   end
 
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a segment is set once per write, and never while its register is being
   // named as a new destination
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !compute_valid || !valid_bits[compute_dst][compute_seg]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !load_event_valid || (valid_bits[load_event_register] & load_event_mask) == 32'd0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(clear && compute_valid && compute_dst == clear_register));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(clear && load_event_valid && load_event_register == clear_register));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(compute_valid && load_event_valid && compute_dst == load_event_register
       && (load_event_mask & compute_mask) != 32'd0));
 

@@ -1,6 +1,7 @@
 module lane_arbiter (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic [2:0]      read_valid,
   input  logic [2:0][4:0] read_bank,
   input  logic [2:0][7:0] read_row,
@@ -20,7 +21,7 @@ module lane_arbiter (
   output logic            result_direct,
   input  logic            load_pending,
   input  logic            load_read,
-  input  logic            load_full,
+  input  logic            load_urgent,
   input  logic            load_blocked,
   input  logic [4:0]      load_bank,
   input  logic [7:0]      load_row,
@@ -41,10 +42,10 @@ module lane_arbiter (
   logic [4:0] early_bank;
 
   assign forced = buffer_full
-                | (load_full & load_pending & load_blocked & ((load_bank & drain_bank) != 5'd0));
+                | (load_urgent & load_pending & load_blocked & ((load_bank & drain_bank) != 5'd0));
   assign forced_bank = {5{forced}} & drain_bank;
   assign load_ready = load_pending & ~load_blocked;
-  assign load_first = load_full & load_ready & ((load_bank & forced_bank) == 5'd0);
+  assign load_first = load_urgent & load_ready & ((load_bank & forced_bank) == 5'd0);
   assign early_bank = forced_bank | ({5{load_first}} & load_bank);
 
   // operand reads, oldest slot first
@@ -96,7 +97,7 @@ module lane_arbiter (
                        & ((result_bank & buffer_bank) == 5'd0)
                        & ((result_bank & free_bank) != 5'd0);
   assign direct_set = {5{result_direct}} & result_bank;
-  assign load_late = ~load_full & load_ready & ((load_bank & free_bank & ~drain_set & ~direct_set) != 5'd0);
+  assign load_late = ~load_urgent & load_ready & ((load_bank & free_bank & ~drain_set & ~direct_set) != 5'd0);
   assign load_grant = load_first | load_late;
   assign load_set = {5{load_grant}} & load_bank;
 
@@ -118,10 +119,17 @@ module lane_arbiter (
     end
   end
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   a_one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ((read_set & drain_set) | (read_set & direct_set) | (read_set & load_set)

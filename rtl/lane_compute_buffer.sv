@@ -24,7 +24,7 @@ module lane_compute_buffer (
   input  logic [1:0][4:0]  forward_entry,
   output logic [1:0][63:0] forward_data,
   input  logic             load_pending,
-  input  logic             load_full,
+  input  logic             load_urgent,
   input  logic             load_blocked,
   input  logic [4:0]       load_bank,
   input  logic [7:0]       load_row,
@@ -67,11 +67,11 @@ module lane_compute_buffer (
   assign drain_bank = (upper_bank != 5'd0) ? (upper_bank & (~upper_bank + 5'd1))
                                            : (choice_bank & (~choice_bank + 5'd1));
 
-  // a full load buffer blocked by this buffer turns the candidate to the load's bank
+  // a load that must go first and waits for this buffer turns the candidate to the load's bank
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_pointer <= 5'b00001;
-    end else if (load_full && load_pending && load_blocked) begin
+    end else if (load_urgent && load_pending && load_blocked) begin
       drain_pointer <= load_bank;
     end else if (drain_bank != 5'd0) begin
       drain_pointer <= {drain_bank[3:0], drain_bank[4]};
@@ -251,10 +251,17 @@ module lane_compute_buffer (
     assign entry_data[e] = data;
   end
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) enter |-> (enter_select != '0));
   a_candidate: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (drain_bank != 5'd0) |-> $onehot(candidate));

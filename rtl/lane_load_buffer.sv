@@ -11,7 +11,7 @@ module lane_load_buffer (
   input  logic [63:0] ld_data,
   output logic        load_pending,
   output logic        load_read,
-  output logic        load_full,
+  output logic        load_urgent,
   output logic        load_blocked,
   output logic [4:0]  load_bank,
   output logic [7:0]  load_row,
@@ -217,7 +217,29 @@ module lane_load_buffer (
     end
   end
 
+  logic load_full;
+
   assign load_full = &slot_valid;
+
+  // head beat wait
+  // Reads of a bank win over a load write unless the load must go first. A head beat that has
+  // waited WAIT_LIMIT cycles goes first as a full buffer's does, so that a load completes in
+  // bounded time while other operations read its bank.
+  localparam int WAIT_LIMIT = 15;
+
+  logic [3:0] head_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_wait <= 4'd0;
+    end else if (advance) begin
+      head_wait <= 4'd0;
+    end else if (head_wait != 4'(WAIT_LIMIT)) begin
+      head_wait <= head_wait + 4'd1;
+    end
+  end
+
+  assign load_urgent = load_full | (head_wait == 4'(WAIT_LIMIT));
 
   // the word read for a read-modify-write arrives the cycle after the read and is kept until the write
 
@@ -303,10 +325,17 @@ module lane_load_buffer (
     wb_ld_seg <= head_seg;
   end
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) beat_valid |-> !load_full);
   a_head_copy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)

@@ -395,10 +395,17 @@ module lane_operand_queue (
     st_data <= head_word[0];
   end
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) issue_valid |-> !(&slot_valid));
 

@@ -1,6 +1,7 @@
 module lane_regfile (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [4:0]       bank_enable,
   input  logic [4:0]       bank_write,
   input  logic [4:0][7:0]  bank_address,
@@ -66,10 +67,17 @@ module lane_regfile (
     end
   end
 
-  // The assertions judge nothing until the reset has been seen: from a random start the reset
-  // register can read low before the core reset has reached it.
+  // The assertions judge nothing until a core reset has been seen, and nothing from a shift until
+  // the next one: from a random start the reset register can read low before the core reset has
+  // reached it, and a shift loads every register with scan data.
   bit reset_seen = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) reset_seen <= 1'b1;
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   for (genvar b = 0; b < 5; b++) begin : g_check
     a_read_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
