@@ -256,7 +256,7 @@ top-chain-crossings: $(TOP_RESULTS)/6_final.def
 .PHONY: top-lane-abstract top-floorplan top-place top-check-floorplan top-early top-picture top-pictures top-ci
 
 # clock tree, with timing repaired at both corners
-$(TOP_BUILD)/cts.inputs: $(TOP_DEF) $(TOP_CONFIG) constraints/iris_vpu_func.sdc $(wildcard flow/iris_vpu/cts_*.tcl) FORCE
+$(TOP_BUILD)/cts.inputs: $(TOP_DEF) $(TOP_CONFIG) $(addprefix constraints/iris_vpu_,func.sdc shift.sdc capture.sdc) $(wildcard flow/iris_vpu/cts_*.tcl) FORCE
 	$(hash_inputs)
 
 $(TOP_RESULTS)/4_cts.odb: export LANE_VIEWS := $(abspath $(LANE_VIEWS))
@@ -266,7 +266,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.inputs
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global routing, with timing repaired on its wires
-$(TOP_BUILD)/grt.inputs: $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(wildcard flow/iris_vpu/route_*.tcl) flow/iris_vpu/cts_modes.tcl tools/route_quiet.tcl FORCE
+$(TOP_BUILD)/grt.inputs: $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(addprefix constraints/iris_vpu_,shift.sdc capture.sdc) $(wildcard flow/iris_vpu/route_*.tcl) flow/iris_vpu/cts_modes.tcl tools/route_quiet.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_RESULTS)/5_1_grt.odb: export LANE_VIEWS := $(abspath $(LANE_VIEWS))
@@ -305,67 +305,29 @@ top-signoff: $(TOP_BUILD)/synth/iris_vpu.v $(TOP_RESULTS)/6_final.def $(TOP_RESU
 	signoff run -j $(SIGNOFF_THREADS) signoff/iris_vpu.toml -D build=$(TOP_BUILD) $(SIGNOFF_OPTIONS)
 
 # the top's back end on the lane's final views
-# It runs in build folders of its own, so that CI keeps the placed views. The views are copied in
-# once the lane's abstract has been made, and the inner make takes them as made, so that the rule
-# for placed views never writes over them.
+# It runs from synthesis on in a build folder of its own, so that CI keeps the placed views. The
+# views are copied in once the lane's abstract has been made, and the inner make takes them as made,
+# so that the rule for placed views never writes over them.
 TOP_FINAL_BUILD ?= build/iris_vpu_final
 TOP_FINAL_VIEWS = $(abspath $(TOP_FINAL_BUILD))/lane_views
 TOP_FINAL_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
 
-# The release 1.2 top is the routed release 1.1 top (the base) with one change made in metal. The
-# base is laid out from the release 1.1 clock and reset unit, and must equal run RL2's final top
-# before the change is applied.
-TOP_BASE_BUILD ?= build/iris_vpu_base
-TOP_BASE_VIEWS = $(abspath $(TOP_BASE_BUILD))/lane_views
-TOP_BASE_RESULTS = $(TOP_BASE_BUILD)/flow/results/asap7/iris_vpu/base
-TOP_BASE_RTL = $(patsubst rtl/iris_clkrst.sv,flow/iris_vpu/base/iris_clkrst.sv,$(TOP_RTL))
-TOP_BASE_SUMS ?= flow/iris_vpu/base/release_1_1.sha256
-TOP_CHANGE ?= flow/iris_vpu/eco_r16.txt
-
 LANE_VIEW_COPIES = $(LANE_ABSTRACT)/iris_lane.lef $(addprefix $(LANE_ABSTRACT)/iris_lane_,SS.lib TT.lib FF.lib)
 
-$(TOP_FINAL_BUILD)/lane_views.inputs $(TOP_BASE_BUILD)/lane_views.inputs: $(LANE_VIEW_COPIES) FORCE
+$(TOP_FINAL_BUILD)/lane_views.inputs: $(LANE_VIEW_COPIES) FORCE
 	$(hash_inputs)
 
-$(TOP_FINAL_BUILD)/lane_views.copied $(TOP_BASE_BUILD)/lane_views.copied: %/lane_views.copied: %/lane_views.inputs
-	mkdir -p $*/lane_views
-	cp $(LANE_VIEW_COPIES) $*/lane_views
+$(TOP_FINAL_BUILD)/lane_views.copied: $(TOP_FINAL_BUILD)/lane_views.inputs
+	mkdir -p $(TOP_FINAL_VIEWS)
+	cp $(LANE_VIEW_COPIES) $(TOP_FINAL_VIEWS)
 	touch $@
 
 top-final-views: $(TOP_FINAL_BUILD)/lane_views.copied
 
-top-base-%: $(TOP_BASE_BUILD)/lane_views.copied
-	$(MAKE) --no-print-directory top-$* TOP_BUILD=$(TOP_BASE_BUILD) TOP_RTL="$(TOP_BASE_RTL)" LANE_VIEWS=$(TOP_BASE_VIEWS) \
-	  -o $(TOP_BASE_VIEWS)/iris_lane.lef
+top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied
+	$(MAKE) --no-print-directory top-$* TOP_BUILD=$(TOP_FINAL_BUILD) LANE_VIEWS=$(TOP_FINAL_VIEWS) -o $(TOP_FINAL_VIEWS)/iris_lane.lef
 
-# the change of design review R16 on the base, as one stage: the spare's pins rewired and the
-# changed nets routed again, then the final report and GDS of the flow
-$(TOP_FINAL_BUILD)/change.inputs: top-base-gds $(TOP_FINAL_BUILD)/lane_views.copied FORCE
-	$(call hash_files,$(addprefix $(TOP_BASE_RESULTS)/,6_final.odb 6_final.gds 6_final.sdc scan_chains.txt) \
-	  $(TOP_BASE_SUMS) flow/iris_vpu/eco_r16.tcl $(TOP_CHANGE) $(TOP_CONFIG) $(wildcard flow/iris_vpu/final_*.tcl) \
-	  $(addprefix $(TOP_FINAL_VIEWS)/,iris_lane.lef iris_lane_SS.lib iris_lane_FF.lib) $(LANE_RESULTS)/6_final.gds)
-
-$(TOP_FINAL_BUILD)/change.done: export LANE_VIEWS := $(TOP_FINAL_VIEWS)
-$(TOP_FINAL_BUILD)/change.done: $(TOP_FINAL_BUILD)/change.inputs
-	python3 checks/layout_sums.py check $(TOP_BASE_SUMS) $(TOP_BASE_RESULTS)
-	rm -rf $(TOP_FINAL_BUILD)/flow && mkdir -p $(TOP_FINAL_RESULTS) $(TOP_FINAL_BUILD)/flow/reports/asap7/iris_vpu/base
-	$(call layout_script,flow/iris_vpu/eco_r16.tcl,$(TOP_FINAL_BUILD)/eco_r16.log,BASE_ODB=$(TOP_BASE_RESULTS)/6_final.odb \
-	  CHANGE=$(TOP_CHANGE) REPORTS=$(TOP_FINAL_BUILD)/flow/reports/asap7/iris_vpu/base \
-	  NETS=$(TOP_FINAL_RESULTS)/eco_r16_nets.txt OUT_ODB=$(TOP_FINAL_RESULTS)/6_1_fill.odb)
-	grep -E "^(net|connect|disconnect) " $(TOP_FINAL_BUILD)/eco_r16.log
-	cp $(addprefix $(TOP_BASE_RESULTS)/,6_1_fill.sdc 6_final.sdc scan_chains.txt) $(TOP_FINAL_RESULTS)
-	$(call flow,$(TOP_CONFIG),$(TOP_FINAL_BUILD)/flow,do-6_report do-gds BACK_END=1)
-	touch $@
-
-top-change: $(TOP_FINAL_BUILD)/change.done
-
-# the release 1.2 top: its synthesis from the RTL, the reference of the equivalence checks, and the
-# changed layout, which the inner make takes as made
-top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied $(TOP_FINAL_BUILD)/change.done
-	$(MAKE) --no-print-directory top-$* TOP_BUILD=$(TOP_FINAL_BUILD) LANE_VIEWS=$(TOP_FINAL_VIEWS) \
-	  -o $(TOP_FINAL_VIEWS)/iris_lane.lef $(addprefix -o $(TOP_FINAL_RESULTS)/6_final.,def gds)
-
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-final-views top-change
+.PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-final-views
 
 # the kit's DRC deck on windows of the top's supply mesh, a quick look ahead of sign-off's full run
 DRC_WINDOWS ?= 0,0,60,60 200,180,260,240 391,357,451,417
@@ -376,113 +338,7 @@ drc-windows:
 
 .PHONY: drc-windows
 
-# the masks that a change in metal costs: every layer of the changed top against the routed
-# release it was made on, which must differ on metal and vias alone
-MASK_BASE_GDS ?= $(TOP_BASE_RESULTS)/6_final.gds
-MASK_NEW_GDS ?= $(TOP_FINAL_RESULTS)/6_final.gds
-MASK_DIR ?= build/masks
 PYTHON_EXE ?= python3
-
-mask-compare:
-	$(PYTHON_EXE) checks/mask_compare.py $(MASK_BASE_GDS) $(MASK_NEW_GDS) --top iris_vpu -o $(MASK_DIR)/report.txt
-
-# the comparison must pass a file against itself and a metal-only change, and fail on one cell
-# moved by a site and on a file cut short
-# The cases are small layouts written by their generator in tests/cases, since no GDS is kept in
-# the repository.
-MASK_SELFTEST = $(MASK_DIR)/selftest
-MASK_CASES = $(MASK_SELFTEST)/cases
-
-# $(call mask_case,CASE,NEW_GDS,EXIT,VERDICT)
-define mask_case
-	@$(PYTHON_EXE) checks/mask_compare.py $(MASK_CASES)/mask_base.gds $(2) --top top -o $(MASK_SELFTEST)/$(1).txt \
-	  > /dev/null 2>&1; status=$$?; test $$status -eq $(3) || { \
-	  echo "mask-compare-selftest: $(1) gave exit $$status, not $(3)"; cat $(MASK_SELFTEST)/$(1).txt; exit 1; }
-	@grep -E "$(4)" $(MASK_SELFTEST)/$(1).txt || { \
-	  echo "mask-compare-selftest: $(1) gave another verdict"; cat $(MASK_SELFTEST)/$(1).txt; exit 1; }
-endef
-
-mask-compare-selftest:
-	rm -rf $(MASK_SELFTEST) && mkdir -p $(MASK_SELFTEST)
-	$(PYTHON_EXE) tests/cases/mask_cases.py $(MASK_CASES)
-	$(call mask_case,itself,$(MASK_CASES)/mask_base.gds,0,^PASS: no layer differs$$)
-	$(call mask_case,metal_only,$(MASK_CASES)/mask_metal_only.gds,0,^PASS: no base layer differs.* on 4 layers \(M1 drawing.*M3 drawing\)$$)
-	$(call mask_case,cell_moved,$(MASK_CASES)/mask_cell_moved.gds,1,^FAIL: the base set differs on 12 layers \(well drawing.*V0 drawing.*\)$$)
-	head -c 5000 $(MASK_CASES)/mask_base.gds > $(MASK_SELFTEST)/truncated.gds
-	$(call mask_case,truncated,$(MASK_SELFTEST)/truncated.gds,2,^ERROR: .*truncated.gds could not be read)
-	@echo "mask-compare-selftest: pass (both good cases passed, the moved cell and the cut file failed)"
-
-.PHONY: mask-compare mask-compare-selftest
-
-# the change of release 1.2 on the top: its paths in every mode at SS and FF, the deck on a window
-# around each changed net, and a picture of the changed nets
-CHANGE_DIR ?= build/change
-CHANGE_NETS = $(TOP_FINAL_RESULTS)/eco_r16_nets.txt
-CHANGE_SESSIONS = func_SS func_FF shift_SS shift_FF capture_SS capture_FF
-
-# $(call change_session,MODE,CORNER)
-define change_session
-	-$(call layout_script,checks/change_paths.tcl,$(CHANGE_DIR)/paths_$(1)_$(2).log,MODE=$(1) CORNER=$(2) \
-	  SDC=constraints/iris_vpu_$(1).sdc ODB=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
-	  LANE_LIB=$(TOP_FINAL_VIEWS)/iris_lane_$(2).lib NETS=$(CHANGE_NETS) ROWS=$(CHANGE_DIR)/paths_$(1)_$(2).tsv)
-endef
-
-define change_sessions
-	$(foreach session,$(CHANGE_SESSIONS),
-	$(call change_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))
-endef
-
-change-paths: $(TOP_FINAL_BUILD)/change.done
-	rm -rf $(CHANGE_DIR)/paths_* && mkdir -p $(CHANGE_DIR)
-	$(change_sessions)
-	python3 checks/table.py $(foreach session,$(CHANGE_SESSIONS),$(CHANGE_DIR)/paths_$(session).tsv)
-
-# The window is the changed nets' common extent with 3 um around it, on V0 to M7, the layers that
-# the change may use and the contact layer under M1. The base layers are those of release 1.1, as
-# the mask comparison shows. The deck's markers of rules that stock cells and routes break fill
-# every window, so only those that the same window of the base lacks are judged.
-CHANGE_DRC_LAYERS = 18/0,19/0,21/0,20/0,25/0,30/0,35/0,40/0,45/0,50/0,55/0,60/0,65/0,70/0
-change-drc: $(TOP_FINAL_BUILD)/change.done
-	python3 checks/drc_windows.py $(TOP_FINAL_RESULTS)/6_final.gds --top iris_vpu --layers $(CHANGE_DRC_LAYERS) \
-	  --against $(TOP_BASE_RESULTS)/6_final.gds \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-	  --window $$(awk -F'\t' 'NR == 2 { w = $$2; s = $$3; e = $$4; n = $$5 } \
-	    NR > 2 { w = $$2 < w ? $$2 : w; s = $$3 < s ? $$3 : s; e = $$4 > e ? $$4 : e; n = $$5 > n ? $$5 : n } \
-	    END { printf "%.2f,%.2f,%.2f,%.2f", w - 3, s - 3, e + 3, n + 3 }' $(CHANGE_NETS)) \
-	  -o $(CHANGE_DIR)/drc
-
-# the windows' judgement must pass the small metal-only change and fail the same change with a speck
-# of M2 left beside it
-change-drc-selftest:
-	rm -rf $(CHANGE_DIR)/drc_selftest && mkdir -p $(CHANGE_DIR)/drc_selftest
-	$(PYTHON_EXE) tests/cases/mask_cases.py $(CHANGE_DIR)/drc_selftest/cases
-	python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_only.gds --top top \
-	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/metal_only
-	@if python3 checks/drc_windows.py $(CHANGE_DIR)/drc_selftest/cases/mask_metal_speck.gds --top top \
-	  --against $(CHANGE_DIR)/drc_selftest/cases/mask_base.gds --layers $(CHANGE_DRC_LAYERS) --margin 0 \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --window=-1,-1,3,3 -o $(CHANGE_DIR)/drc_selftest/speck \
-	  > $(CHANGE_DIR)/drc_selftest/speck.log; then \
-	  echo "change-drc-selftest: a speck of M2 went unnoticed"; exit 1; fi
-	@grep -E "^FAIL window .*M2\." $(CHANGE_DIR)/drc_selftest/speck.log || { \
-	  echo "change-drc-selftest: the speck failed for another reason"; cat $(CHANGE_DIR)/drc_selftest/speck.log; exit 1; }
-	@echo "change-drc-selftest: pass (the metal-only change passed, the speck of M2 failed)"
-
-change-picture: $(TOP_FINAL_BUILD)/change.done
-	mkdir -p $(CHANGE_DIR)
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL_RESULTS)/6_final.def LANE_LEF=$(TOP_FINAL_VIEWS)/iris_lane.lef NETS=$(CHANGE_NETS) \
-	  PICTURE=$(CHANGE_DIR)/iris_vpu_change.png openroad -exit -no_splash -threads $(THREADS) \
-	  flow/iris_vpu/picture_change.tcl > $(CHANGE_DIR)/picture.log 2>&1
-
-# the base top's check must fail on another layout
-layout-sums-selftest:
-	@mkdir -p $(CHANGE_DIR)
-	@if python3 checks/layout_sums.py check $(TOP_BASE_SUMS) $(LANE_RESULTS) > $(CHANGE_DIR)/layout_sums_selftest.log; then \
-	  echo "layout-sums-selftest: the lane passed as the release 1.1 top"; exit 1; fi
-	@grep -m2 FAIL $(CHANGE_DIR)/layout_sums_selftest.log
-	@echo "layout-sums-selftest: pass (the lane's layout failed against the top's sums)"
-
-.PHONY: change-paths change-drc change-drc-selftest change-picture layout-sums-selftest
 
 # hand-off views of both levels: layout, abstract, timing views per corner, netlist, extraction,
 # constraints, chain map and spare-cell map
@@ -497,7 +353,7 @@ LANE_VIEW_SOURCES = $(addprefix $(LANE_RESULTS)/6_final.,gds odb def v spef) $(L
 TOP_VIEW_SOURCES = $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds odb def v spef) $(TOP_FINAL_RESULTS)/scan_chains.txt \
   $(LANE_RESULTS)/scan_chains.txt $(TOP_FINAL_VIEWS)/iris_lane.lef $(addprefix $(TOP_FINAL_VIEWS)/iris_lane_,SS.lib TT.lib FF.lib) \
   $(addprefix constraints/iris_vpu_,func.sdc shift.sdc capture.sdc) flow/iris_vpu/final_views.tcl flow/chain_map.py \
-  $(VIEW_SDC_INPUTS) flow/spare_map.tcl flow/spare_change.tcl $(TOP_CHANGE)
+  $(VIEW_SDC_INPUTS) flow/spare_map.tcl flow/spare_change.tcl
 
 # $(call timer_script,SCRIPT,LOG,VARIABLES): one session of OpenROAD's timer, which sign-off runs
 # The router's timer picked other registers than sign-off on the same layout and extraction, so the
@@ -541,9 +397,9 @@ define view_headers
 	$(call view_header,$(@D)/$(1)_$(corner).lib,/* written by $(2) from the final $(3) and its extraction at $(corner) (make views) */))
 endef
 
-# $(call spare_map,LEVEL,ODB,NAME,CHANGE): every spare cell's place, island and state, for metal-only changes
+# $(call spare_map,LEVEL,ODB,NAME): every spare cell's place, island and state, for metal-only changes
 define spare_map
-	$(call layout_script,flow/spare_map.tcl,$(VIEWS)/$(1)_spare_map.log,ODB=$(2) MAP=$(@D)/$(1)_spares.txt CHANGE=$(4))
+	$(call layout_script,flow/spare_map.tcl,$(VIEWS)/$(1)_spare_map.log,ODB=$(2) MAP=$(@D)/$(1)_spares.txt)
 	sed -i '1i # written by flow/spare_map.tcl from the final $(3) (make views)' $(@D)/$(1)_spares.txt
 endef
 
@@ -552,7 +408,7 @@ endef
 $(VIEWS)/iris_lane.inputs: $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/iris_lane.lef FORCE
 	$(call hash_files,$(LANE_VIEW_SOURCES))
 
-$(VIEWS)/iris_vpu.inputs: $(TOP_FINAL_BUILD)/change.done FORCE
+$(VIEWS)/iris_vpu.inputs: $(TOP_FINAL_RESULTS)/6_final.gds FORCE
 	$(call hash_files,$(TOP_VIEW_SOURCES))
 
 $(VIEWS)/iris_lane/iris_lane.gds: $(VIEWS)/iris_lane.inputs
@@ -578,7 +434,7 @@ $(VIEWS)/iris_vpu/iris_vpu.gds: $(VIEWS)/iris_vpu.inputs
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/iris_vpu.v
 	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/iris_vpu.spef
 	python3 flow/chain_map.py $(TOP_FINAL_RESULTS)/scan_chains.txt $(LANE_RESULTS)/scan_chains.txt $(@D)/iris_vpu_scan_chains.txt
-	$(call spare_map,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,top,$(TOP_CHANGE))
+	$(call spare_map,iris_vpu,$(TOP_FINAL_RESULTS)/6_final.odb,top)
 	$(call view_sdcs,iris_vpu)
 	$(call view_headers,iris_vpu,flow/iris_vpu/final_views.tcl,top)
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
@@ -725,8 +581,7 @@ utilization-selftest:
 
 # spare cells of each final layout against its plan: present, at their islands, fixed, tied,
 # unloaded and outside the chains, with every placeable point within 25 um of an island
-# The spares that the top's change takes must be in use instead of tied and unloaded. The top's
-# final layout is the one in its final build folder, whatever TOP_BUILD names.
+# The top's final layout is the one in its final build folder, whatever TOP_BUILD names.
 SPARE_DIR ?= build/spares
 SPARE_TOP_RESULTS = $(TOP_FINAL_BUILD)/flow/results/asap7/iris_vpu/base
 SPARE_LANE_PLAN = PLAN=flow/iris_lane/spares.txt CHAIN_MAP=$(LANE_RESULTS)/scan_chains.txt
@@ -735,13 +590,12 @@ SPARE_TOP_PLAN = PLAN=flow/iris_vpu/spares.txt CHAIN_MAP=$(SPARE_TOP_RESULTS)/sc
 spare-cells:
 	mkdir -p $(SPARE_DIR)
 	$(call layout_script,checks/spare_cells.tcl,$(SPARE_DIR)/iris_lane.log,ODB=$(LANE_RESULTS)/6_final.odb $(SPARE_LANE_PLAN))
-	$(call layout_script,checks/spare_cells.tcl,$(SPARE_DIR)/iris_vpu.log,ODB=$(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_PLAN) CHANGE=$(TOP_CHANGE))
+	$(call layout_script,checks/spare_cells.tcl,$(SPARE_DIR)/iris_vpu.log,ODB=$(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_PLAN))
 	grep -h -E "^(ok|iris_)" $(SPARE_DIR)/iris_lane.log $(SPARE_DIR)/iris_vpu.log
 
 # The check must fail on the lane with one island removed, with one spare input left floating, with
 # a taken spare left tied, with no untaken AOI21 near the south-west corner and on an unreadable
-# change file. It must pass on a copy of the top in which one spare has taken over a gate's nets,
-# taken together with the spares of the top's change.
+# change file. It must pass on a copy of the top in which one spare has taken over a gate's nets.
 SPARE_SELFTEST = $(SPARE_DIR)/selftest
 
 # $(call spare_must_fail,CASE,VARIABLES,MESSAGE)
@@ -770,9 +624,8 @@ spare-cells-selftest:
 	  CHANGE=tests/cases/spare_change_unreadable.txt,line 3: unreadable line)
 	$(call layout_script,tests/cases/spare_take.tcl,$(SPARE_SELFTEST)/in_use_case.log, \
 	  ODB=$(SPARE_TOP_RESULTS)/6_final.odb SPARE=spare_c9r1_20 OUT=$(SPARE_SELFTEST)/in_use.odb)
-	cat $(TOP_CHANGE) tests/cases/spare_change_in_use.txt > $(SPARE_SELFTEST)/in_use_change.txt
 	$(call layout_script,checks/spare_cells.tcl,$(SPARE_SELFTEST)/in_use.log, \
-	  ODB=$(SPARE_SELFTEST)/in_use.odb $(SPARE_TOP_PLAN) CHANGE=$(SPARE_SELFTEST)/in_use_change.txt)
+	  ODB=$(SPARE_SELFTEST)/in_use.odb $(SPARE_TOP_PLAN) CHANGE=tests/cases/spare_change_in_use.txt)
 	@grep -E "^iris_vpu: taken by .*spare_c9r1_20" $(SPARE_SELFTEST)/in_use.log && grep "^ok iris_vpu" $(SPARE_SELFTEST)/in_use.log
 	@echo "spare-cells-selftest: pass (the check failed on all five and passed on the spare in use)"
 
@@ -873,13 +726,13 @@ ir-activity: workload-dump
 
 # The top's sign-off reads the lane's finished run, so it starts once that has passed, while the
 # top's back end runs beside the lane's sign-off (make -j 2 signoff).
-signoff-levels: lane-signoff top-change
+signoff-levels: lane-signoff top-back-gds
 	$(MAKE) --no-print-directory top-back-signoff
 
 signoff: signoff-levels
 	$(MAKE) --no-print-directory flat-timing clock-check slvt-share ir-drop utilization spare-cells TOP_BUILD=$(TOP_FINAL_BUILD) FLAT_STAGE=final
 	$(MAKE) --no-print-directory scan-sim TOP_BUILD=$(TOP_FINAL_BUILD) SCAN_STAGE=6_final
-	$(MAKE) --no-print-directory mask-compare change-paths reset-test-gates
+	$(MAKE) --no-print-directory reset-test-gates
 
 # hand-off reports
 include reports.mk

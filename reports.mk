@@ -6,9 +6,7 @@ REPORTS ?= build/reports
 REPORT_TOP_BUILD ?= $(TOP_FINAL_BUILD)
 REPORT_TOP_RESULTS = $(REPORT_TOP_BUILD)/flow/results/asap7/iris_vpu/base
 REPORT_LANE_VIEWS ?= $(REPORT_TOP_BUILD)/lane_views
-# The final top is made by the change stage, whose stamp is change.inputs; a top built by the flow's
-# own final stage (the base, say) has final.inputs.
-REPORT_TOP_STAMP ?= $(REPORT_TOP_BUILD)/$(if $(filter $(TOP_FINAL_BUILD),$(REPORT_TOP_BUILD)),change,final).inputs
+REPORT_TOP_STAMP ?= $(REPORT_TOP_BUILD)/final.inputs
 REPORT_SESSIONS = func_SS func_FF shift_SS shift_FF capture_SS capture_FF
 REPORT_LAYOUTS = $(LANE_RESULTS)/6_final.odb $(REPORT_TOP_RESULTS)/6_final.odb
 
