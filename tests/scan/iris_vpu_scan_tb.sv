@@ -11,6 +11,7 @@ module iris_vpu_scan_tb;
   localparam real PERIOD = 10.0;
   localparam real QUARTER = 2.5;
   localparam real PULSE = 1.25;
+  localparam real CHANGE = 1.875;
   localparam logic [3:0] STAGGER [3] = '{4'b0001, 4'b0011, 4'b0111};
 
   logic [3:0]  scan_clk;
@@ -141,42 +142,45 @@ module iris_vpu_scan_tb;
     end
   endfunction
 
-  // One tester period. The pulsed groups shift, or capture on scan_clk0, and the next period's
-  // inputs change at 9 ns, while all four test clocks are low.
-  task automatic run_period(logic [3:0] groups, logic next_enable, bit random);
+  // One tester period. Group g pulses its clock for 1.25 ns from 2.5 g ns, and its scan inputs
+  // change 0.625 ns after its pulse, while all four test clocks are low. The scan enable changes
+  // after the first group's pulse, and only in a period in which no other group pulses, as the
+  // multicycle paths of the shift constraints assume.
+  task automatic run_period(logic [3:0] groups, logic enable, bit random);
+    if (enable !== scan_en && groups[3:1] != 3'b000)
+      fail($sformatf("scan_en changes in a period in which groups %b pulse", groups));
     for (int g = 0; g < 4; g++) begin
       scan_clk[g] = groups[g];
       #(PULSE);
       scan_clk[g] = 1'b0;
+      if (groups[g] && scan_en === 1'b1) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (group[chain] == g) begin
+            stream[chain][shifts[chain]] = scan_in[chain];
+            shifts[chain]++;
+          end
+        end
+      end else if (groups[g] && g == 0) begin
+        foreach (known_from[chain])
+          known_from[chain] = shifts[chain];
+      end
       if (scan_en === 1'b0)
         check_low();
-      if (g < 3)
-        #(QUARTER - PULSE);
-    end
 
-    if (scan_en === 1'b1) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (groups[group[chain]]) begin
-          stream[chain][shifts[chain]] = scan_in[chain];
-          shifts[chain]++;
-        end
+      #(CHANGE - PULSE);
+      if (g == 0)
+        scan_en = enable;
+      if (g == 3) begin
+        if (scan_en === 1'b1)
+          check_outputs();
+        else
+          check_low();
       end
-    end else if (groups[0]) begin
-      foreach (known_from[chain])
-        known_from[chain] = shifts[chain];
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (group[chain] == g)
+          scan_in[chain] = random ? 1'($urandom) : flush_bit(shifts[chain]);
+      #(QUARTER - CHANGE);
     end
-
-    #(0.15);
-    if (scan_en === 1'b1)
-      check_outputs();
-    else
-      check_low();
-
-    #(0.1);
-    scan_en = next_enable;
-    for (int chain = 0; chain < CHAINS; chain++)
-      scan_in[chain] = random ? 1'($urandom) : flush_bit(shifts[chain]);
-    #(1.0);
     periods++;
   endtask
 
@@ -220,11 +224,8 @@ module iris_vpu_scan_tb;
     scan_in = '0;
     #(1.0);
     check_low();
-    #(8.0);
-    scan_en = 1'b1;
-    for (int chain = 0; chain < CHAINS; chain++)
-      scan_in[chain] = flush_bit(0);
-    #(1.0);
+    #(PERIOD - 1.0);
+    run_period(4'b0000, 1'b1, 0);
 
     // flush: four zeros, then 0011 repeated
     // Once the chains are full, three periods pulse group 0 alone, then groups 0 and 1, then
@@ -232,22 +233,21 @@ module iris_vpu_scan_tb;
     flush_periods = 2 * max_length + 8;
     for (int p = 0; p < flush_periods; p++) begin
       if (p >= max_length + 4 && p < max_length + 7)
-        run_period(STAGGER[p - max_length - 4], p < flush_periods - 1, 0);
+        run_period(STAGGER[p - max_length - 4], 1'b1, 0);
       else
-        run_period(4'b1111, p < flush_periods - 1, 0);
+        run_period(4'b1111, 1'b1, 0);
     end
     $display("flush: %0d periods, every chain filled and emptied", flush_periods);
 
-    // capture on scan_clk0
-    run_period(4'b0001, 1'b0, 1);
-    run_period(4'b0000, 1'b1, 1);
+    // capture on scan_clk0, with the scan enable low from the period before
+    run_period(4'b0000, 1'b0, 1);
+    run_period(4'b0001, 1'b1, 1);
 
     // random load, then unload while loading a second vector
     for (int p = 0; p < 2 * max_length; p++)
       run_period(4'b1111, 1'b1, 1);
-    scan_en = 1'b0;
-    #(PERIOD);
-    check_low();
+    // +enable_in_shift breaks the sequence, to show that the check above catches it
+    run_period($test$plusargs("enable_in_shift") ? 4'b1111 : 4'b0000, 1'b0, 1);
 
     for (int chain = 0; chain < CHAINS; chain++)
       $display("chain %2d group %0d length %4d %s shifts %4d bits compared %4d",
