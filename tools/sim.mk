@@ -72,8 +72,8 @@ endef
 scan_list = printf '%s\n' $(foreach vt,R L SL,$(SCAN_BUILD)/cells/asap7_$(vt).v) $(CELL_MODELS)/empty.v sim/fakeram_256x64.sv \
   $(1) $(SCAN_TOP_NETLIST) tests/scan/iris_vpu_scan_tb.sv > $(2)
 
-# $(call scan_run,FILE_LIST,LANE_MAP,LOG)
-scan_run = $(call SIM_RUN,$(1),iris_vpu_scan_tb,$(SCAN_SEED),-nospecify +top_map=$(SCAN_TOP_MAP) +lane_map=$(2),$(3))
+# $(call scan_run,FILE_LIST,LANE_MAP,LOG,PLUSARGS)
+scan_run = $(call SIM_RUN,$(1),iris_vpu_scan_tb,$(SCAN_SEED),-nospecify +top_map=$(SCAN_TOP_MAP) +lane_map=$(2) $(4),$(3))
 
 .PHONY: scan-sim scan-sim-selftest
 
@@ -85,7 +85,8 @@ scan-sim:
 	@grep -E "^(flush|run)" $(SCAN_BUILD)/scan.log
 	@echo "scan-sim: pass ($(SCAN_STAGE) netlists)"
 
-# a chain map with one length wrong, then a lane netlist with one scan input open, must both fail
+# a chain map with one length wrong, a lane netlist with one scan input open, and scan_en changed in a
+# shift period must each fail
 scan-sim-selftest:
 	$(scan_models)
 	@awk '$$1 == "chain" && $$2 == 1 { $$5++ } { print }' $(SCAN_LANE_MAP) > $(SCAN_BUILD)/bad_length_chains.txt
@@ -98,7 +99,10 @@ scan-sim-selftest:
 	@if $(call scan_run,$(SCAN_BUILD)/open_input.f,$(SCAN_LANE_MAP),$(SCAN_BUILD)/open_input.log); then \
 	  echo "scan-sim-selftest: an open scan input went unnoticed"; exit 1; fi
 	@grep -m1 "scan_out unknown after" $(SCAN_BUILD)/open_input.log
-	@echo "scan-sim-selftest: pass (the simulation failed on both)"
+	@if $(call scan_run,$(SCAN_BUILD)/scan.f,$(SCAN_LANE_MAP),$(SCAN_BUILD)/enable_in_shift.log,+enable_in_shift); then \
+	  echo "scan-sim-selftest: scan_en changed in a shift period unnoticed"; exit 1; fi
+	@grep -m1 "scan_en changes in a period in which groups 1111 pulse" $(SCAN_BUILD)/enable_in_shift.log
+	@echo "scan-sim-selftest: pass (the simulation failed on all three)"
 
 # every register of the workload run dumped, for the activity of the drop analysis
 .PHONY: workload-dump
