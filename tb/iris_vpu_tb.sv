@@ -2183,16 +2183,20 @@ module iris_vpu_tb;
     return op;
   endfunction
 
-  // a stream in four banks keeps one segment a cycle while seven beats of a load wait for one of its
-  // source banks, because reads win over load writes until the load beat buffer is full
+  // a stream in four banks beside seven beats of a load into one of its source banks. A load beat goes
+  // ahead of the reads once the load beat buffer is full or its oldest beat has waited 15 cycles, so the
+  // stream loses at most one cycle of that bank a beat, two for a read-modify-write
   task automatic stream_beside_load(int operations, int delay);
     int banks[$];
     int sources[3];
     int target;
     int dst;
+    int allowance;
+    longint span;
+    longint bound;
+    longint late;
     flight load;
     flight items[$];
-    real spacing;
     for (int b = 0; b < 5; b++)
       banks.push_back(b);
     shuffle(banks);
@@ -2217,11 +2221,27 @@ module iris_vpu_tb;
     void'(push(make_store(target, 31)));
     pinned = 0;
     wait_idle(20000);
-    spacing = real'(items[$].completed_at - items[0].completed_at) / real'(operations - 1);
-    $display("stream beside a load into bank %0d: mean completion spacing %0.2f cycles", banks[0], spacing);
-    if (spacing > 32.0)
-      fail($sformatf("stream reading bank %0d completes every %0.2f cycles while %s waits, more than 32",
-                     banks[0], spacing, load.op.describe()));
+
+    // wait_idle has already failed
+    if (!load.completed || !items[$].completed)
+      return;
+
+    // one bank cycle for each plain write, two for a read-modify-write
+    allowance = 0;
+    foreach (load.op.returns[k])
+      allowance += load.op.returns[k].mask == '1 ? 1 : 2;
+
+    span = items[$].completed_at - items[0].completed_at;
+    bound = 32 * (operations - 1) + allowance;
+    late = load.completed_at - load.last_return;
+    $display("stream beside a load into bank %0d: %0d cycles from first to last completion, bound %0d, load completed %0d cycles after its last return, in cycle %0d, stream ended in cycle %0d",
+             banks[0], span, bound, late, load.completed_at, items[$].completed_at);
+    if (span > bound)
+      fail($sformatf("stream reading bank %0d took %0d cycles from first to last completion while %s waits, more than %0d with %0d lost to its writes",
+                     banks[0], span, load.op.describe(), bound, allowance));
+    if (load.completed_at > items[$].completed_at && late > 200)
+      fail($sformatf("%s completed %0d cycles after its last return, after the stream reading bank %0d, more than 200",
+                     load.op.describe(), late, banks[0]));
   endtask
 
   // operations that read one bank twice a segment and two others once
