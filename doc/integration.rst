@@ -386,8 +386,8 @@ must keep to the following.
        configuration again and the core has applied it.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles, ``ring_clk`` running
-     - the hop takes beats from the seventh ``ring_clk`` edge, and a beat
-       offered earlier is lost
+     - the hop takes every beat from the seventh ``ring_clk`` edge, and the
+       previous hop must offer none from the fall of ``ring_rst_n`` until then
    * - ``rst_n`` in test mode
      - 1 ``scan_clk0`` cycle
      - the pin asserts the reset at once, and the synchronizer and hold keep

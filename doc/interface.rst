@@ -162,7 +162,8 @@ Ports of ``iris_vpu``
    * - ``test_mode``
      - in
      - 1
-     - selects the test clocks and bypasses the reset synchronizers
+     - selects the test clocks, and lets the reset pins assert their resets at
+       once (see Resets)
    * - ``scan_en``
      - in
      - 1
@@ -531,9 +532,9 @@ the pin is asserted. A handshake at those four edges is void, and the other
 side, which is reset by the same pin, must neither offer nor take a transfer
 there, even when the pulse is shorter. The internal reset also lasts a few
 cycles longer than the pin. The valid/ready ports show its end by their ready
-and valid outputs. The ring, which has no ready, takes beats from the seventh
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and a beat offered
-earlier is lost.
+and valid outputs. The ring has no ready. The hop takes every beat from the
+seventh rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and the
+previous hop must offer none from the fall of ``ring_rst_n`` until then.
 
 Core reset alone (``rst_n``)
    Every operation in flight is dropped without completion, and the lanes are

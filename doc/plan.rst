@@ -825,10 +825,11 @@ pulse at the pin. Nothing reaches a lane before it leaves reset, because
 dispatch stays closed after a core reset until the configuration has been
 applied. The ring reset takes the same steps on ``ring_clk``, so the ring hop
 takes beats from the seventh edge after ``ring_rst_n`` rises, which leaves one
-edge for the asynchronous release. In test mode a multiplexer after
-each synchronizer selects the pin instead. The tester then controls the reset
-directly, and the reset does not depend on the scan state of the synchronizer
-flops.
+edge for the asynchronous release. In test mode the ring reset is taken
+straight from ``ring_rst_n``. The core reset there is the pin or the
+synchronizer or the hold, so the pin asserts it at once, the synchronizer and
+hold stretch it as in functional mode, and in capture it depends on the scan
+state of those flops.
 
 .. list-table::
    :header-rows: 1
