@@ -375,12 +375,11 @@ Pipeline
    * - 5 to 8
      - FMA stages 1 to 4
    * - 9
-     - SRAM write, or entry into the compute write buffer
+     - SRAM write or entry into the compute write buffer, and lane write
+       report register
    * - 10
-     - lane write report register
-   * - 11
      - band transport, top report register
-   * - 12
+   * - 11
      - AND across lanes, valid bit and source copies set
 
 Issue to valid-bit set takes 12 cycles, against the bound of 14 cycles without
@@ -388,7 +387,7 @@ bank conflicts. The two spare cycles are kept for placement and would be spent
 at the lane's write report register or the top's report register. A result that
 waits in the compute write buffer is reported when it enters the buffer, so the
 bound also holds under bank conflicts. A segment selected in cycle 0 can feed a
-dependent segment selected in cycle 13.
+dependent segment selected in cycle 12.
 
 Buffer depths
 -------------
