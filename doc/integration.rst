@@ -11,12 +11,15 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-This is release 1.1, commit 03f8246. Both levels passed the whole sign-off
-with its release bars in every mode from one clean build of that commit (run
-RL2), and every figure below that this build measured names it. Its layouts
-are bit for bit those of run SP1, the first with the spare cells. Release 1.0
-was commit a86b691 (run RL1), and a figure that names RL1 or an earlier run
-was not measured again. What remains open is listed at the end.
+This is release 1.2, commit cc1ea97, and both levels passed the whole
+sign-off with its release bars in every mode from one clean build of that
+commit (run RL3). The lane's layout is bit for bit that of run SP1, the first
+with the spare cells, and the top's is that of release 1.1 (commit 03f8246, run
+RL2) with the metal-only change described below. A figure that names RL2 was
+measured on release 1.1, and the record of run RL3 sets the figures that it
+measured again beside RL2's. Release 1.0 was commit a86b691 (run RL1), and a
+figure that names RL1 or an earlier run was not measured again. What remains
+open is listed at the end.
 
 Outline and pins
 ----------------
@@ -476,13 +479,13 @@ The test sequence is as follows.
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
      - 2,315 ps
-     - RL2
+     - RL3
    * - hold slack in ``shift`` at SS and FF
      - +29.1 ps, +5.3 ps
-     - RL2
+     - RL3
    * - hold slack in ``capture`` at FF
-     - +0.15 ps (``ring_out_data[7]``)
-     - RL2
+     - +3.36 ps (``ring_out_data[7]``)
+     - RL3
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
 of both levels and opens with two comment lines. Each chain then has a line of
@@ -712,21 +715,21 @@ Open items
 ----------
 
 The sign-off's pending list holds no item, and both levels passed their
-release runs (RL2). The following are not met or rest on an estimate.
+release runs (RL3). The following are not met or rest on an estimate.
 
-- The top's own logic is 46,130 cells against its planned 17,000, as the
-  Iris-VPU design review records (R15).
+- The top's own logic is 45,201 cells after synthesis (run RL3) against its
+  planned 17,000, as the Iris-VPU design review records (R15).
 - Two mutants survive that no port-level test can see: an inverted clock at
   one load-buffer slot's clock gate, and the column-2 test clock select,
   which only shift shows. A checker bound to the clock gate cells catches the
   first, but sign-off's design check refuses a bind in the bench (run M4).
 - The spare flops take their clock from the tree, so their clock pins
   toggle, because sign-off accepts no unclocked register, and flat capture
-  hold at FF is +0.15 ps at the ring outputs (run RL2).
+  hold at FF is +3.36 ps at ``ring_out_data[7]`` (run RL3).
 - Every arc through an SRAM rests on the typical-only model, and the power
   and drop figures on the SRAMs' fixed power.
 - The lane's equivalence check leaves 199 of 21,020 compare points, at the
-  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL2).
-- Flat hold at FF in ``func`` is +5.3 ps, and +10.7 ps at the load data
-  inputs (run RL2).
+  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL3).
+- Flat hold at FF in ``func`` is +5.3 ps (run RL3), and +10.7 ps at the load
+  data inputs (run RL2).
 - The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.
