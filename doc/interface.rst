@@ -199,7 +199,8 @@ Operation field map
      - 0 floating point, 1 integer, 2 load, 3 store
    * - ``6``
      - ``elem64``
-     - integer operations only: 64-bit elements when set, else 32-bit
+     - 64-bit elements when set, else 32-bit, for integer operations only and
+       ignored by other kinds
    * - ``7``
      - reserved
      - ignored
@@ -228,8 +229,9 @@ Operation field map
      - ``tag``
      - operation tag, returned on completion
 
-Register numbers above 39 are not allowed. A source field that the operation
-does not use is ignored. A load uses only ``dst`` and ``tag``; its segment
+Register numbers above 39 are not allowed in the fields that the operation
+uses, and the others may hold any value. A load uses only ``dst`` and
+``tag``; its segment
 count is set by the load/store unit's counts. A store uses ``src0`` as its data
 and has no destination.
 
@@ -339,7 +341,7 @@ Integer functions (``kind`` 1) work on 32-bit or 64-bit elements as
      - unsigned maximum
    * - 12 to 15
      - reserved
-     - zero
+     - zero, and no source is read
 
 An arithmetic operation writes segments ``0`` to ``seg_last`` of ``dst``. The
 segments beyond ``seg_last`` keep their contents and count as valid from
@@ -354,7 +356,8 @@ specified, and the testbench never breaks them.
 * A tag is not dispatched again until its completion has been seen.
 * A register is named as a destination only when no operation in flight reads
   or writes it. The core's renaming gives this, because a register is freed
-  only after its last reader and its writer have completed.
+  only after its last reader and its writer have completed. An operation may
+  name its destination as a source, and then reads the old value.
 * Loads are allocated on ``lsu_alloc`` in the order in which they were
   dispatched, each exactly once, with the load's tag.
 * A segment's count is at most 64. For each allocated load, exactly
@@ -378,7 +381,8 @@ Valid segments
    the destination, in program order, so that a later reader waits for the new
    value. An arithmetic operation marks the segments beyond ``seg_last`` of
    its destination valid at dispatch. A load marks its zero-count segments
-   valid at allocation. Every other segment becomes valid when all eight lanes
+   valid at allocation, and they keep their contents. Every other segment
+   becomes valid when all eight lanes
    have written it. After a reset every segment of every register is valid and
    its contents are undefined.
 
@@ -391,7 +395,8 @@ Issue
 Loads
    A load allocation is taken when ``lsu_alloc_valid`` and ``lsu_alloc_ready``
    are high, and ``lsu_alloc_lqid`` in that cycle names the entry granted,
-   which is the lowest free one. ``lsu_alloc_ready`` is high only while a
+   which is the lowest free one. An entry is free again from the cycle in
+   which its load completes. ``lsu_alloc_ready`` is high only while a
    dispatched load waits for its allocation and an entry is free. Each return
    writes the bytes that its mask selects into the segment and leaves the
    others unchanged. The segment becomes valid when its last return has been
@@ -449,7 +454,8 @@ Where requests meet
      - dispatch stops (``disp_ready`` low) while a new configuration is
        pending. The configuration is applied once every operation in flight
        has completed, and dispatch resumes. Operations dispatched before the
-       write use the old configuration.
+       write use the old configuration, those dispatched after dispatch
+       resumes the new one, and those in between either.
    * - a segment issued and its source turning valid in the same cycle
      - the issue uses the state before the edge; the newly valid segment can
        issue in the next cycle.
@@ -502,7 +508,9 @@ on with hops to go reduced by one. A packet with done set passes unchanged.
      - ``STATUS``
      - ``0x00``
      - bit 0 set when the core domain has applied the current configuration,
-       clear while one is pending; bits ``7:1`` zero
+       clear while one is pending; bits ``7:1`` zero. After a ``CONFIG``
+       write, bit 0 can show the previous state for 32 ``ring_clk`` cycles,
+       so poll it only after that.
    * - ``0x02``
      - ``CMPL_LO``
      - ``0x00``
@@ -510,7 +518,9 @@ on with hops to go reduced by one. A packet with done set passes unchanged.
    * - ``0x03``
      - ``CMPL_HI``
      - ``0x00``
-     - completions since the core reset, bits ``15:8``
+     - completions since the core reset, bits ``15:8``. Read ``CMPL_HI``,
+       ``CMPL_LO`` and ``CMPL_HI`` again, and repeat while the two
+       ``CMPL_HI`` differ.
    * - ``0x04``
      - ``FLAGS``
      - ``0x00``
@@ -518,7 +528,9 @@ on with hops to go reduced by one. A packet with done set passes unchanged.
 
 Writes to addresses other than ``CONFIG`` are ignored, and reads of unused
 addresses return zero. The status registers are copies, taken in the core
-domain and carried across, and are at most 32 ``ring_clk`` cycles old.
+domain and carried across, and are at most 32 ``ring_clk`` cycles old. After
+a ring reset they read zero until the first copy arrives, at most 32
+``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 Resets
 ------
@@ -550,10 +562,12 @@ Core reset alone (``rst_n``)
 Ring reset alone (``ring_rst_n``)
    The ring registers return to their reset values and ``ring_out_valid`` is
    low during the reset. The reset is made known to the core domain and held
-   until seen. The ring side then sends its configuration (now the reset
-   value) again, and the core treats it as a new configuration: dispatch stops
-   until the operations in flight have completed and it has been applied.
-   Operations in flight are not disturbed.
+   until seen. Dispatch stops once the core domain has seen the reset, and
+   operations dispatched before then use the old configuration. The ring side
+   then sends its configuration (now the reset value) again, and the core
+   treats it as a new configuration: dispatch stays stopped until the
+   operations in flight have completed and it has been applied. Operations in
+   flight are not disturbed.
 
 Test mode
    With ``test_mode`` high the reset pins act directly, without waiting for
