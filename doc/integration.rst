@@ -179,6 +179,11 @@ Clocks
      - 100 MHz
      - test clocks of stagger groups 0 to 3
 
+``ring_clk`` may stop between packets. The core domain works on, dispatch
+reopens after a core reset only once ``ring_clk`` runs again, and for 32
+``ring_clk`` cycles after a restart the status registers can show values from
+before the stop.
+
 The insertion delay from ``clk`` to any flop of the block, which the core's
 neighbours balance their trees against, must be at most 600 ps in functional
 mode. It was measured on the flat block (the top's netlist with every lane's
@@ -384,7 +389,8 @@ must keep to the following.
    * - ``rst_n``
      - 2 ``clk`` cycles, ``clk`` running
      - the top leaves reset after the fifth ``clk`` edge, the lanes two edges
-       later. ``lsu_alloc_ready`` and ``lsu_ld_ready`` may then rise.
+       later. ``lsu_alloc_ready`` and ``lsu_ld_ready`` may rise once the top
+       has left reset.
        ``disp_ready`` stays low until the ring side has sent its
        configuration again and the core has applied it.
    * - ``ring_rst_n``
