@@ -264,11 +264,16 @@ and wires.
      - one ``ring_clk`` period from the pin
      - 3.0 ns
      - 3.0 ns
-   * - test controls
-     - ``test_mode``, ``scan_en``
+   * - scan enable
+     - ``scan_en``
+     - held at 0
+     - 3.0 ns
+     - 3.0 ns
+   * - test mode
+     - ``test_mode``
      - held at 0
      - held at 1
-     - ``test_mode`` 1, ``scan_en`` 0
+     - held at 1
 
 In ``shift`` and ``capture`` every budget is against ``scan_clk0`` except the
 scan ports of groups 1 to 3 in ``shift``, which are against their own group's
@@ -462,17 +467,29 @@ flops (run RL2). The spare flops stand outside every chain.
 The test sequence is as follows.
 
 1. Raise ``test_mode`` while ``clk``, ``ring_clk`` and the four test clocks
-   are low, because the root multiplexers switch on it. The reset pins then
-   act without their synchronizers, and every group runs on a test clock.
-2. Change ``scan_en`` and ``scan_in`` only while all four test clocks are low.
-   The scan simulation changes them at 9 ns of each 10 ns period.
-3. Shift with ``scan_en`` high. Group ``g`` shifts on ``scan_clk<g>``, whose
-   rising edge the tester puts at 2.5 ``g`` ns in the period, so that the
-   groups' supply currents do not coincide.
-4. Capture with ``scan_en`` low by one pulse of ``scan_clk0``. Every group
-   then takes ``scan_clk0`` through the functional branches, so paths between
-   groups see only the block's own skew. The other test clocks are not used
-   in capture.
+   are low, because the root multiplexers switch on it. Every group then runs
+   on a test clock.
+2. Drive each test clock as a pulse 1.25 ns wide in a 10 ns period, group
+   ``g``'s rising at 2.5 ``g`` ns, so that all four are low for 1.25 ns
+   before each rising edge. Change the ``scan_in`` ports of group ``g`` at
+   2.5 ``g`` + 1.875 ns, 1.875 ns after their group's edge and within its
+   3 ns budget. The scan simulation does exactly this.
+3. Raise ``scan_en`` at 1.875 ns of a period in which no test clock pulses,
+   then shift with ``scan_en`` high. Group ``g`` shifts on ``scan_clk<g>``, so
+   that the groups' supply currents do not coincide.
+4. Lower ``scan_en`` at 1.875 ns of the period after the last shift, in which
+   no test clock pulses, and capture in the next period by one pulse of
+   ``scan_clk0`` from 0 ns. Every group then takes ``scan_clk0`` through the
+   functional branches, so paths between groups see only the block's own
+   skew. The other test clocks are not used in capture. Raise ``scan_en``
+   again at 1.875 ns of the capture period to shift the result out.
+
+   ``scan_en`` is timed 0 to 3 ns after the edge of ``scan_clk0`` in
+   ``shift`` and ``capture``, with the column test clock multiplexers held on
+   each mode's clock. It must change only while all four test clocks are low,
+   which the 1.875 ns point gives, and only in a period in which groups 1 to 3
+   do not pulse, since their registers first see it at their edges of the
+   next period.
 5. ``scan_out`` is low while ``scan_en`` is low. In ``shift`` the output of a
    chain of group ``g`` changes after the edge of ``scan_clk<g>``.
 

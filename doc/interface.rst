@@ -435,6 +435,12 @@ Where requests meet
        lane's compute write buffer
      - the older result is written first, so the load data stays. The return
        waits in the lane until then.
+   * - a return and reads of its bank
+     - the reads go first, but a return that heads a lane's load beat buffer
+       goes ahead of them once it has waited 15 cycles. While the other
+       operations only read its bank, a load therefore completes at most 200
+       cycles after its last return is taken, and a load behind it is held no
+       longer by it.
    * - results for several banks waiting in one lane's compute write buffer
      - the order between banks is free, within one limit. Register ``p`` lies
        in bank ``p mod 5``, and the buffer holds up to 24 results. While no
@@ -586,7 +592,13 @@ and lanes 0 and 1, group ``g`` holds lanes ``2g`` and ``2g+1``. With
 ``test_mode`` high and ``scan_en`` high (shift), group ``g`` shifts on
 ``scan_clk<g>``. With ``scan_en`` low (capture), every group is clocked by
 ``scan_clk0``, so that paths between groups see only the skew of the block's
-own tree. ``scan_en`` changes only while all four test clocks are low.
+own tree. Each test clock is a pulse 1.25 ns wide, and group ``g``'s rises at
+2.5 ``g`` ns of the 10 ns period (at 0 ns for all four in capture).
+``scan_in`` of group ``g`` changes 0 to 3 ns after its group's rising edge,
+and ``scan_en`` 0 to 3 ns after that of ``scan_clk0``, both only while all
+four test clocks are low. ``scan_en`` changes only in a period in which
+groups 1 to 3 do not pulse, such as the period after the last shift or the
+period of the capture pulse.
 
 .. list-table::
    :header-rows: 1

@@ -537,11 +537,11 @@ A dispatched load waits in a record for its allocation, in dispatch order.
    * - 1
      - decode, record written, destination row cleared
    * - 2
-     - ``lsu_alloc_ready`` register high
+     - ``lsu_alloc_ready`` register high, allocation taken
    * - 3
-     - allocation taken, record freed
+     - allocation register, record freed, ``disp_ready`` counts the free record
    * - 4
-     - ``disp_ready`` counts the free record, next load taken
+     - ``disp_ready`` high, next load taken into the record
 
 Four records let a load be dispatched every cycle while the load/store unit
 allocates each at the first chance. A later allocation holds dispatch back
@@ -695,8 +695,9 @@ Lane rules
   words are present, and a store slot leaves on ``st_``. ``crd_opq`` pulses
   once for each slot that leaves.
 * Reads of a bank win over writes, unless the compute write buffer or the load
-  beat buffer is full, in which case that buffer's oldest write for the bank
-  wins.
+  beat buffer is full, or the load beat buffer's oldest beat has waited 15
+  cycles, in which case that buffer's oldest write for the bank wins. A result
+  in the compute write buffer that such a beat waits for is written first.
 * Writes to one bank from the compute write buffer leave in the order in which
   they arrived. A new result goes straight into its bank only when the buffer
   holds nothing for that bank and the bank is not read in that cycle.
@@ -767,9 +768,10 @@ The lane's internal insertion delay is taken from its abstract and balanced into
 the top's branches. The 50 ps left under the limit covers the difference
 between the abstract and the lane's routed tree.
 
-In ``shift`` the tester drives group ``g``'s rising edge at 2.5 ``g`` ns in the
-10 ns period, which puts neighbouring groups 2.5 ns apart at the pins, group 3
-to the next period's group 0 included. As long as every test-clock arrival at
+In ``shift`` the tester drives group ``g``'s clock high for 1.25 ns from
+2.5 ``g`` ns in the 10 ns period, which puts neighbouring groups 2.5 ns apart
+at the pins, group 3 to the next period's group 0 included, and leaves all four
+test clocks low for 1.25 ns before each rising edge. As long as every test-clock arrival at
 the flops lies within the 0.5 ns window, the groups stay at least 2.0 ns apart
 at the flops. Since the shift branches are the functional ones, the window is
 the functional skew plus the spread between the test-clock pins and the roots.
@@ -1274,13 +1276,19 @@ of the top, against its own 10 ns clock.
      - 353 ps (30%)
      - 3.0 ns (30%)
      - 823 ps
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
      - held at 0
-     - held by mode
+     - 3.0 ns
+     - none
+   * - ``test_mode``
+     - held at 0
+     - held at 1
      - none
 
-``scan_en`` is held high in ``shift`` and low in ``capture``, and ``test_mode``
-is held high in both.
+``scan_en`` is timed in ``shift`` and ``capture`` like the other inputs, since
+it reaches every scan flop and clock gate. At the top its rise and fall are
+timed against ``scan_clk0``, and the column test clock multiplexers that it
+selects are held by case analysis in each mode instead of the port.
 
 Project checks
 --------------
