@@ -324,7 +324,8 @@ $(TOP_FINAL_BUILD)/lane_views.copied: $(TOP_FINAL_BUILD)/lane_views.inputs
 
 top-final-views: $(TOP_FINAL_BUILD)/lane_views.copied
 
-top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied
+# The GDS merge reads the lane's GDS, which the lane's views already need.
+top-back-%: $(TOP_FINAL_BUILD)/lane_views.copied $(LANE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory top-$* TOP_BUILD=$(TOP_FINAL_BUILD) LANE_VIEWS=$(TOP_FINAL_VIEWS) -o $(TOP_FINAL_VIEWS)/iris_lane.lef
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-final-views
