@@ -1,14 +1,15 @@
 # written by flow/view_sdc.py from constraints/iris_lane_shift.sdc for corner TT, with the reference pins of the final layout at TT alone
 
 # group test clock
-create_clock -name clk -period 10000 [get_ports clk]
+# The tester pulses each test clock high for 1.25 ns of its 10 ns period.
+create_clock -name clk -period 10000 -waveform {0 1250} [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # test controls
-# Shift holds test mode and the scan enable high for the whole pattern load.
+# Shift holds test mode high. The scan enable rises before the first shift edge and is timed as
+# an input, since it reaches every scan flop and clock gate of the lane.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # outside driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,13 +25,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # every functional port, against the tester's budget
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -max 3000 [get_ports {iss_* ld_* rst cfg_rm*}]
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -min 0 [get_ports {iss_* ld_* rst cfg_rm*}]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -max 3000 [get_ports {wb_* crd_* st_*}]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -min 0 [get_ports {wb_* crd_* st_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -max 3000 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -min 0 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
+set_output_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -max 3000 [get_ports {wb_* crd_* st_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -min 0 [get_ports {wb_* crd_* st_*}]
 
 # scan data
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[0].u_fma.stage3_reference_exponent[0]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_operand_queue.g_slot[3].g_word[2].word[61]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
