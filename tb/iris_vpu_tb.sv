@@ -20,6 +20,9 @@ module iris_vpu_tb;
   // a return freed by the last buffered result of its row needs a few cycles to reach the bank
   localparam int  FREED_RETURN_MARGIN = 4;
 
+  // a load completes at most this many cycles after its last return is taken
+  localparam int  LOAD_WAIT_BOUND = 200;
+
   // the ring side needs a few of its cycles to carry a new configuration across
   localparam int  CONFIG_SETTLE_RING_CYCLES = 12;
 
@@ -109,6 +112,7 @@ module iris_vpu_tb;
 
     logic [31:0] beats_taken;
     longint     last_beat;
+    bit         wait_reported;
 
     flight      producers[$];
     flight      watched[$];
@@ -127,6 +131,7 @@ module iris_vpu_tb;
       last_return = -1;
       beats_taken = 0;
       last_beat = -1;
+      wait_reported = 0;
       observed = 0;
       finish_bound = -1;
       after = null;
@@ -242,6 +247,8 @@ module iris_vpu_tb;
   load_return_t return_beat;
   int           last_return_segment;
   flight        last_return_load;
+  flight        script_loads[$];
+  int           script_segments[$];
 
   // values of one draw
   logic [3:0]   drawn_func;
@@ -293,6 +300,8 @@ module iris_vpu_tb;
   realtime      measured_end_ns;
   longint       phase_cycles[3][$];
   longint       disp_stalls;
+  bit           load_wait_checked;
+  longint       largest_load_wait;
 
   // reset bookkeeping
   int           core_reset_edges;
@@ -902,9 +911,17 @@ module iris_vpu_tb;
     if (return_pool.size() == 0 || rng_lsu.chance(ld_idle_percent))
       return;
 
-    // back-to-back returns to one row, or any pending segment of any load
+    // returns in an order given by the test, waiting for each load's allocation
     load = null;
-    if (last_return_load != null)
+    if (script_loads.size() != 0) begin
+      if (!script_loads[0].allocated)
+        return;
+      load = script_loads.pop_front();
+      s = script_segments.pop_front();
+    end
+
+    // back-to-back returns to one row, or any pending segment of any load
+    if (load == null && last_return_load != null)
       if (last_return_load.pending[last_return_segment].size() != 0 && rng_lsu.chance(same_row_percent)) begin
         load = last_return_load;
         s = last_return_segment;
@@ -999,6 +1016,8 @@ module iris_vpu_tb;
       else if (lsu_ld_valid)
         return_stalls++;
       check_store_port();
+      if (load_wait_checked)
+        check_load_waits();
       if (!scan_en && scan_out !== '0)
         fail($sformatf("scan_out %h while scan_en is low", scan_out));
       if (in_order.size() == 0)
@@ -1091,6 +1110,21 @@ module iris_vpu_tb;
           return_pool.delete(i);
           break;
         end
+    end
+  endfunction
+
+  // every load in flight against the bound from its last return
+  function automatic void check_load_waits();
+    foreach (in_order[i]) begin
+      flight load;
+      load = in_order[i];
+      if (load.op.kind != KIND_LOAD || load.last_return < 0 || load.wait_reported)
+        continue;
+      if (cycle - load.last_return > LOAD_WAIT_BOUND) begin
+        fail($sformatf("load wait: %s not complete %0d cycles after its last return was taken in cycle %0d, bound %0d",
+                       load.op.describe(), cycle - load.last_return, load.last_return, LOAD_WAIT_BOUND));
+        load.wait_reported = 1;
+      end
     end
   endfunction
 
@@ -1205,6 +1239,8 @@ module iris_vpu_tb;
     if (op.kind == KIND_LOAD) begin
       lq_owner[item.lqid] = null;
       lq_freed_at[item.lqid] = cycle;
+      if (load_wait_checked && item.last_return >= 0 && cycle - item.last_return > largest_load_wait)
+        largest_load_wait = cycle - item.last_return;
     end
     completions++;
     for (int f = 0; f < 5; f++)
@@ -1245,6 +1281,8 @@ module iris_vpu_tb;
     alloc_offer = null;
     return_offer = null;
     last_return_load = null;
+    script_loads.delete();
+    script_segments.delete();
     traffic_left = 0;
     model.forget();
     completions_since_reset = 0;
@@ -2456,6 +2494,104 @@ module iris_vpu_tb;
     store_registers({REGISTERS{1'b1}});
   endtask
 
+  // a load of every segment with one return each, full or partial
+  function automatic operation mixed_mask_load(int dst);
+    operation op;
+    op = make_full_load(dst);
+    foreach (op.returns[i])
+      if (rng_test.chance(50))
+        op.returns[i].mask = rng_test.word64() | 64'h1;
+    return op;
+  endfunction
+
+  // a load into bank 1 while every cycle's dispatch is an FADD that reads bank 1, and a second load into
+  // bank 3 behind it. The last returns of the two loads alternate, so that in each lane the second load's
+  // last beats queue behind beats of the first.
+  // No FADD writes the bank that it or the next one reads, because results waiting for a bank in the
+  // compute write buffer would cost cycles of issue and leave bank 1 unread in them.
+  task automatic test_load_bank_reads();
+    logic [REGISTERS-1:0] exclude;
+    int first_order[$];
+    int second_order[$];
+    int source_bank;
+    int next_bank;
+    int dst;
+    int fadds;
+    operation op;
+    flight first;
+    flight second;
+    longint start;
+    longint idle_offers;
+    flavor = 0;
+    load_all_registers();
+    ld_idle_percent = 0;
+    alloc_delay_max = 0;
+    st_ready_percent = 100;
+    load_wait_checked = 1;
+    for (int r = 2; r <= 6; r++)
+      pinned[r] = 1;
+
+    for (int s = 0; s < SEGMENTS; s++)
+      first_order.push_back(s);
+    second_order = first_order;
+    shuffle(first_order);
+    shuffle(second_order);
+    first = push(mixed_mask_load(1));
+    first.alloc_delay = 0;
+    op = mixed_mask_load(8);
+    second = new(op);
+    second.alloc_delay = 0;
+    for (int i = 0; i < SEGMENTS - 4; i++) begin
+      script_loads.push_back(first);
+      script_segments.push_back(first_order[i]);
+    end
+    for (int i = 0; i < SEGMENTS - 4; i++) begin
+      script_loads.push_back(second);
+      script_segments.push_back(second_order[i]);
+    end
+    for (int i = SEGMENTS - 4; i < SEGMENTS; i++) begin
+      script_loads.push_back(first);
+      script_segments.push_back(first_order[i]);
+      script_loads.push_back(second);
+      script_segments.push_back(second_order[i]);
+    end
+
+    start = cycle;
+    idle_offers = 0;
+    fadds = 0;
+    source_bank = rng_test.range(2, 4);
+    next_bank = rng_test.range(2, 4);
+    while (cycle - start < 3000) begin
+      if (cycle - start == 8) begin
+        queued.push_back(second);
+      end else if (queued.size() == 0) begin
+        exclude = 0;
+        for (int r = 0; r < REGISTERS; r++)
+          if (r % 5 == 1 || r % 5 == source_bank || r % 5 == next_bank || r == second.op.dst)
+            exclude[r] = 1;
+
+        // the offer on the link is in neither the queue nor the register counts
+        if (disp_offer != null)
+          exclude[disp_offer.op.dst] = 1;
+        dst = free_register(-1, exclude);
+        if (dst >= 0) begin
+          void'(push(make_fp(4, dst, 6, source_bank, 0, 31)));
+          fadds++;
+          source_bank = next_bank;
+          next_bank = rng_test.range(2, 4);
+        end
+      end
+      next_cycle();
+      if (cycle - start > 1 && !disp_valid)
+        idle_offers++;
+    end
+    pinned = 0;
+    wait_idle(40000);
+    $display("loads into banks 1 and 3 beside %0d FADDs reading bank 1: completed %0d and %0d cycles after their last returns, bound %0d, no offer in %0d cycles",
+             fadds, first.completed_at - first.last_return, second.completed_at - second.last_return, LOAD_WAIT_BOUND, idle_offers);
+    store_registers({REGISTERS{1'b1}});
+  endtask
+
   // tests named together, separated by commas, run one after another, each from the default knobs
   task automatic run_test();
     int start;
@@ -2483,6 +2619,7 @@ module iris_vpu_tb;
       "ring":            test_ring();
       "cases":           test_cases();
       "banks":           test_banks();
+      "load_bank_reads": test_load_bank_reads();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2871,6 +3008,8 @@ module iris_vpu_tb;
     returns_taken = 0;
     return_stalls = 0;
     disp_stalls = 0;
+    load_wait_checked = 0;
+    largest_load_wait = 0;
     measured_count = 0;
     foreach (flag_hits[f])
       flag_hits[f] = 0;
@@ -2944,8 +3083,9 @@ module iris_vpu_tb;
     repeat (50) @(posedge clk);
     if (in_order.size() != 0)
       fail($sformatf("%0d operations never completed", in_order.size()));
-    $display("run %s seed %0d: %0d cycles, %0d operations, %0d completions, %0d store beats, %0d load returns (%0d cycles held back), %0d ring packets, flags NV %0d OF %0d UF %0d NX %0d",
-             test, seed, cycle, dispatches, completions, beats, returns_taken, return_stalls, ring_packets_out, flag_hits[4], flag_hits[2], flag_hits[1], flag_hits[0]);
+    $display("run %s seed %0d: %0d cycles, %0d operations, %0d completions, %0d store beats, %0d load returns (%0d cycles held back), %0d ring packets, flags NV %0d OF %0d UF %0d NX %0d%s",
+             test, seed, cycle, dispatches, completions, beats, returns_taken, return_stalls, ring_packets_out, flag_hits[4], flag_hits[2], flag_hits[1], flag_hits[0],
+             load_wait_checked ? $sformatf(", largest load wait %0d cycles", largest_load_wait) : "");
     if (errors == 0)
       $display("BENCH PASS");
     else
