@@ -2592,6 +2592,40 @@ module iris_vpu_tb;
     store_registers({REGISTERS{1'b1}});
   endtask
 
+  // loads offered in consecutive cycles and allocated at the first chance
+  // Only the last four have returns, because a load with returns holds its load-queue entry for many
+  // cycles and the queue would then hold dispatch back rather than the load records.
+  task automatic test_load_rate();
+    flight items[$];
+    operation op;
+    longint stalls;
+    longint taken;
+    flavor = 0;
+    load_all_registers();
+    ld_idle_percent = 0;
+    alloc_delay_max = 0;
+    st_ready_percent = 100;
+    for (int i = 0; i < 64; i++) begin
+      op = make_load(i % REGISTERS);
+      if (i < 60) begin
+        foreach (op.count[s])
+          op.count[s] = 0;
+        op.returns.delete();
+      end
+      items.push_back(push(op));
+      items[$].alloc_delay = 0;
+    end
+    stalls = disp_stalls;
+    wait_program(4000);
+    stalls = disp_stalls - stalls;
+    taken = items[$].dispatched - items[0].dispatched + 1;
+    $display("64 loads offered back to back were taken over %0d cycles, disp_ready low in %0d of them", taken, stalls);
+    if (taken != 64)
+      fail($sformatf("dispatch rate: 64 loads offered back to back were taken over %0d cycles, disp_ready low in %0d of them", taken, stalls));
+    wait_idle(8000);
+    store_registers({REGISTERS{1'b1}});
+  endtask
+
   // tests named together, separated by commas, run one after another, each from the default knobs
   task automatic run_test();
     int start;
@@ -2620,6 +2654,7 @@ module iris_vpu_tb;
       "cases":           test_cases();
       "banks":           test_banks();
       "load_bank_reads": test_load_bank_reads();
+      "load_rate":       test_load_rate();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
