@@ -26,6 +26,13 @@ module iris_vpu_tb;
   // the ring side needs a few of its cycles to carry a new configuration across
   localparam int  CONFIG_SETTLE_RING_CYCLES = 12;
 
+  // the tester's shift period, with group g's pulse at g quarters and its scan_in change 0.75 of a
+  // quarter later, while every test clock is low
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real SHIFT_QUARTER_NS = 2.5;
+  localparam real SHIFT_PULSE_NS = 1.25;
+  localparam real SHIFT_CHANGE_NS = 1.875;
+
   // status copies are at most 32 ring cycles old
   localparam real STATUS_SETTLE_NS = 40 * RING_PERIOD_NS;
 
@@ -308,6 +315,10 @@ module iris_vpu_tb;
   int           core_quiet_edges;
   int           ring_reset_edges;
 
+  // a domain holds shifted-in state from a scan test until its reset
+  bit           core_scanned;
+  bit           ring_scanned;
+
   // store port hold check
   bit           st_waiting;
   logic [7:0]   st_held_tag;
@@ -323,23 +334,38 @@ module iris_vpu_tb;
     end
   endfunction
 
-  // clocks
+  // clocks, each held low on request from its next falling edge on
+  bit clocks_held = 0;
+
   initial begin
     clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clocks_held)
+        clk = ~clk;
+    end
   end
 
   // in test mode the functional clock is applied on scan_clk0, the other test clocks stay low
+  // unless the tester pulses them
   bit test_clocks = 0;
+  logic [3:0] tester_clocks = 4'b0000;
 
-  assign scan_clk0 = clk & test_clocks;
+  assign scan_clk0 = (clk & test_clocks) | tester_clocks[0];
+  assign scan_clk1 = tester_clocks[1];
+  assign scan_clk2 = tester_clocks[2];
+  assign scan_clk3 = tester_clocks[3];
 
   initial begin
     ring_clk = 0;
     #(0.37);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_clk || !clocks_held)
+        ring_clk = ~ring_clk;
+    end
   end
 
   // element values
@@ -851,7 +877,7 @@ module iris_vpu_tb;
   endtask
 
   always @(negedge clk) begin
-    if (!rst_n || core_quiet_edges > 0) begin
+    if (!rst_n || core_quiet_edges > 0 || core_scanned) begin
       disp_valid <= 0;
       lsu_alloc_valid <= 0;
       lsu_ld_valid <= 0;
@@ -984,7 +1010,7 @@ module iris_vpu_tb;
     clock_edge_at = $realtime;
     cycle++;
     // transfers at the first four edges after the pin falls are void, whatever the pulse width
-    if (!rst_n || core_quiet_edges > 0) begin
+    if (!rst_n || core_quiet_edges > 0 || core_scanned) begin
       if (core_quiet_edges > 0)
         core_quiet_edges--;
       if (!rst_n)
@@ -1361,7 +1387,7 @@ module iris_vpu_tb;
       ring_config = 0;
       ring_beat_index = 0;
       ring_expect_valid = 0;
-    end else begin
+    end else if (!ring_scanned) begin
       ring_reset_edges = 0;
 
       // the hop's output is the previous cycle's beat
@@ -2626,6 +2652,141 @@ module iris_vpu_tb;
     store_registers({REGISTERS{1'b1}});
   endtask
 
+  // a load has had some of its returns taken and waits for more
+  function automatic bit load_partly_returned();
+    foreach (return_pool[i])
+      if (return_pool[i].returns_left > 0 && return_pool[i].returns_left < return_pool[i].op.returns.size())
+        return 1;
+    return 0;
+  endfunction
+
+  // first scan_in bit of a stagger group: group 0 holds the top's chains and those of lanes 0 and 1
+  function automatic int group_first_chain(int group);
+    return group == 0 ? 0 : 8 + 8 * group;
+  endfunction
+
+  // the tester's shift and capture, from a point where every clock is low
+  task automatic scan_shift_capture(int periods);
+    int low;
+    int width;
+
+    // a period without pulses
+    #(SHIFT_CHANGE_NS);
+    scan_en = 1;
+    #(SHIFT_PERIOD_NS - SHIFT_CHANGE_NS);
+
+    for (int p = 0; p < periods; p++) begin
+      for (int g = 0; g < 4; g++) begin
+        low = group_first_chain(g);
+        width = g == 0 ? 16 : 8;
+        tester_clocks[g] = 1;
+        #(SHIFT_PULSE_NS);
+        tester_clocks[g] = 0;
+        #(SHIFT_CHANGE_NS - SHIFT_PULSE_NS);
+        for (int b = low; b < low + width; b++)
+          scan_in[b] = rng_test.chance(50);
+        #(SHIFT_QUARTER_NS - SHIFT_CHANGE_NS);
+      end
+    end
+
+    // capture on scan_clk0 alone, after a period without pulses
+    #(SHIFT_CHANGE_NS);
+    scan_en = 0;
+    #(SHIFT_PERIOD_NS - SHIFT_CHANGE_NS);
+    tester_clocks[0] = 1;
+    #(SHIFT_PULSE_NS);
+    tester_clocks[0] = 0;
+    #(SHIFT_QUARTER_NS);
+  endtask
+
+  // the test sequence in mid-traffic with returns still in the lanes, then both resets, the
+  // configuration and checked traffic
+  task automatic test_shift_reset();
+    longint taken;
+    int run;
+    int periods;
+    int core_width;
+    int ring_width;
+    flavor = 0;
+    load_all_registers();
+    weight_fp = 3;
+    weight_int = 2;
+    weight_load = 6;
+    weight_store = 2;
+    ld_idle_percent = 0;
+    alloc_delay_max = 2;
+    partial_percent = 20;
+    split_percent = 10;
+    write_config(8'(rng_ring.range(1, 3)));
+    traffic_left = 1000;
+    repeat (rng_test.range(150, 400)) next_cycle();
+
+    // dispatch stops, and the clocks stop once returns have been taken in three cycles in a row, the
+    // last of them for a load with more to come, so that beats are on their way through the lanes
+    traffic_left = 0;
+    run = 0;
+    while (run < 3 || !load_partly_returned()) begin
+      taken = returns_taken;
+      next_cycle();
+      run = returns_taken != taken ? run + 1 : 0;
+    end
+    $display("clocks stopped at %0.1f ns, cycle %0d, %0d operations in flight, %0d loads with returns to come",
+             $realtime, cycle, in_order.size(), return_pool.size());
+    clocks_held = 1;
+    checks_on = 0;
+    core_scanned = 1;
+    ring_scanned = 1;
+    wait (clk === 1'b0 && ring_clk === 1'b0);
+    disp_valid = 0;
+    lsu_alloc_valid = 0;
+    lsu_ld_valid = 0;
+    lsu_st_ready = 0;
+    ring_in_valid = 0;
+    ring_queue_valid.delete();
+    ring_queue_data.delete();
+    flush_core();
+    model.rounding = 0;
+
+    // test mode while every clock is low
+    #(2.0);
+    test_mode = 1;
+    periods = rng_test.range(40, 60);
+    scan_shift_capture(periods);
+    test_mode = 0;
+    #(2.0);
+    $display("shifted %0d periods and captured, functional clocks restart at %0.1f ns", periods, $realtime);
+    clocks_held = 0;
+
+    // both resets, as after power-on
+    core_width = rng_test.range(2, 6);
+    ring_width = rng_test.range(2, 5);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(1.0);
+        ring_rst_n = 0;
+        ring_scanned = 0;
+        repeat (ring_width) @(posedge ring_clk);
+        #(1.0);
+        ring_rst_n = 1;
+      end
+      core_reset(core_width, 0.05 + 0.1 * real'(rng_test.below(8)));
+    join
+    core_scanned = 0;
+    repeat (CONFIG_SETTLE_RING_CYCLES + 8) @(posedge ring_clk);
+    status_changed_at = $realtime;
+    checks_on = 1;
+
+    // checked traffic from the configuration on
+    write_config(8'(rng_ring.range(1, 3)));
+    default_knobs();
+    load_all_registers();
+    traffic_left = 300;
+    wait_idle(40000);
+    store_registers({REGISTERS{1'b1}});
+    check_status();
+  endtask
+
   // tests named together, separated by commas, run one after another, each from the default knobs
   task automatic run_test();
     int start;
@@ -2655,6 +2816,7 @@ module iris_vpu_tb;
       "banks":           test_banks();
       "load_bank_reads": test_load_bank_reads();
       "load_rate":       test_load_rate();
+      "shift_reset":     test_shift_reset();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3052,6 +3214,8 @@ module iris_vpu_tb;
     core_reset_edges = 0;
     core_quiet_edges = 0;
     ring_reset_edges = 0;
+    core_scanned = 0;
+    ring_scanned = 0;
     st_waiting = 0;
     st_stall_left = 0;
     ring_config = 0;
@@ -3094,9 +3258,6 @@ module iris_vpu_tb;
     ring_in_data = 0;
     test_mode = 0;
     scan_en = 0;
-    scan_clk1 = 0;
-    scan_clk2 = 0;
-    scan_clk3 = 0;
     scan_in = 0;
 
     repeat (4) @(posedge ring_clk);
