@@ -5,7 +5,8 @@ SIM_PERIOD_NS ?= 1.176
 
 BENCH_MODEL := model/iris_fp32.sv model/iris_int.sv model/iris_vpu_model.sv
 BENCH_DESIGN ?= $(sort $(wildcard sim/*.sv)) $(sort $(wildcard rtl/*.sv))
-BENCH_RUNS ?= workload:1 fp:2 int:3 loads:4 load_early:5 completion:6 reset_test_mode,reset_core:7 reset_ring:8 stress:9 ring:10 cases:11 banks:12
+BENCH_RUNS ?= workload:1 fp:2 int:3 loads:4 load_early:5 completion:6 reset_test_mode,reset_core:7 reset_ring:8 stress:9 ring:10 cases:11 banks:12 \
+  load_bank_reads:13 load_rate:14 shift_reset:15
 
 # $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS,LOG): passes on exit 0 with BENCH PASS as the last line of the log, messages in LOG.err
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) +period_ns=$(SIM_PERIOD_NS) > $(5) 2> $(5).err \
@@ -183,3 +184,47 @@ reset-test-gates-base:
 	@$(call reset_gates_list,$(RESET_GATES_BASE_NETLIST),$(RESET_BUILD)/gates_base.f)
 	@$(call reset_seeds,$(RESET_BUILD)/gates_base.f,$(RESET_BUILD)/gates_base,-nospecify); \
 	$(call reset_caught,reset-test-gates-base,$(RESET_BUILD)/gates_base)
+
+# the load wait, load dispatch rate and shift-from-traffic tests on the release 1.2 RTL, which must each
+# fail there on their own cause: a bench error on the load wait, a bench error on the dispatch rate, and
+# a failed design assertion, each in a run that reached its end or stopped on the assertion
+RELEASE_1_2 := cc1ea97
+RELEASE_BUILD ?= build/release_1_2
+RELEASE_RUNS := load_bank_reads:13:load_wait load_rate:14:dispatch_rate shift_reset:15:assertion
+
+.PHONY: bench-release-1-2
+
+bench-release-1-2:
+	@git rev-parse -q --verify '$(RELEASE_1_2)^{commit}' > /dev/null \
+	  || { echo "bench-release-1-2: commit $(RELEASE_1_2) is missing"; exit 1; }
+	@rm -rf $(RELEASE_BUILD)
+	@mkdir -p $(RELEASE_BUILD)
+	@git archive -o $(RELEASE_BUILD)/rtl.tar $(RELEASE_1_2) rtl && tar -x -f $(RELEASE_BUILD)/rtl.tar -C $(RELEASE_BUILD) \
+	  || { echo "bench-release-1-2: the RTL of $(RELEASE_1_2) can't be written out"; exit 1; }
+	@test -f $(RELEASE_BUILD)/rtl/iris_vpu.sv || { echo "bench-release-1-2: $(RELEASE_BUILD)/rtl holds no top"; exit 1; }
+	@printf '%s\n' $(BENCH_MODEL) $(sort $(wildcard sim/*.sv)) $$(ls $(RELEASE_BUILD)/rtl/*.sv | sort) tb/iris_vpu_tb.sv > $(RELEASE_BUILD)/bench.f
+	@! grep -q '^rtl/' $(RELEASE_BUILD)/bench.f || { echo "bench-release-1-2: the file list takes the current RTL"; exit 1; }
+	@failed=0; \
+	for run in $(RELEASE_RUNS); do \
+	  test=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cause=$${rest#*:}; log=$(RELEASE_BUILD)/bench_$$test.log; \
+	  start=$$(date +%s%N); \
+	  if $(call SIM_RUN,$(RELEASE_BUILD)/bench.f,iris_vpu_tb,$$seed,+test=$$test +seed=$$seed,$$log); then \
+	    echo "$$test: passed on the release 1.2 RTL"; failed=1; continue; fi; \
+	  time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  ending='^BENCH '; \
+	  case $$cause in \
+	    load_wait) expected='^BENCH FAIL .*: load wait: ';; \
+	    dispatch_rate) expected='^BENCH FAIL .*: dispatch rate: ';; \
+	    *) expected='^ERROR: .*\[ProcAssertFail\]'; ending='^BENCH |\[ProcAssertFail\]';; \
+	  esac; \
+	  first=$$(grep -m1 -E '^(ERROR: |BENCH FAIL)' $$log); \
+	  if ! printf '%s\n' "$$first" | grep -qE "$$expected"; then \
+	    echo "$$test: failed on another cause than the $$cause: $${first:-no error in the log}"; failed=1; continue; fi; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^ ' | tail -1); \
+	  if ! printf '%s\n' "$$last" | grep -qE "$$ending"; then \
+	    echo "$$test: stopped before its end: $$last"; tail -3 $$log.err; failed=1; continue; fi; \
+	  scope=$$(grep -m1 -A1 -E "$$expected" $$log | grep -o 'Scope: .*'); \
+	  printf '%-16s fails as expected %7d ms  %s %s\n' $$test $$time "$$first" "$$scope"; \
+	done; \
+	if [ $$failed != 0 ]; then echo "bench-release-1-2: a test did not fail as expected on the release 1.2 RTL"; exit 1; fi; \
+	echo "bench-release-1-2: pass (each test failed on the release 1.2 RTL on its own cause)"
