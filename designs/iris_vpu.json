@@ -69,11 +69,11 @@
    "+test=workload +seed=1",
    "+test=fp +seed=2",
    "+test=int +seed=3",
-   "+test=loads +seed=4",
-   "+test=load_early +seed=5",
+   "+test=loads,load_rate +seed=4",
+   "+test=load_early,load_bank_reads +seed=5",
    "+test=completion +seed=6",
    "+test=reset_test_mode,reset_core +seed=7",
-   "+test=reset_ring +seed=8",
+   "+test=reset_ring,shift_reset +seed=8",
    "+test=stress +seed=9",
    "+test=ring +seed=10",
    "+test=cases +seed=11",
