@@ -33,6 +33,10 @@ module iris_vpu_tb;
   localparam real SHIFT_PULSE_NS = 1.25;
   localparam real SHIFT_CHANGE_NS = 1.875;
 
+  // more shift periods than the longest chain has flops (1,712), so that in a netlist every scan flop
+  // holds random data at the capture
+  localparam int  SHIFT_PERIODS = 1800;
+
   // status copies are at most 32 ring cycles old
   localparam real STATUS_SETTLE_NS = 40 * RING_PERIOD_NS;
 
@@ -2704,7 +2708,6 @@ module iris_vpu_tb;
   task automatic test_shift_reset();
     longint taken;
     int run;
-    int periods;
     int core_width;
     int ring_width;
     flavor = 0;
@@ -2750,11 +2753,10 @@ module iris_vpu_tb;
     // test mode while every clock is low
     #(2.0);
     test_mode = 1;
-    periods = rng_test.range(40, 60);
-    scan_shift_capture(periods);
+    scan_shift_capture(SHIFT_PERIODS);
     test_mode = 0;
     #(2.0);
-    $display("shifted %0d periods and captured, functional clocks restart at %0.1f ns", periods, $realtime);
+    $display("shifted %0d periods and captured, functional clocks restart at %0.1f ns", SHIFT_PERIODS, $realtime);
     clocks_held = 0;
 
     // both resets, as after power-on
