@@ -2,7 +2,7 @@ Iris-VPU design review
 ======================
 
 The plan was reviewed against the requirements before design work began, and
-again later for the cases R10 to R16. Each finding below was shown with a
+again later for the cases R10 to R20. Each finding below was shown with a
 concrete case. The plan and the specification were changed as stated, and no
 requirement was eased. The last column names the testbench run (``+test=``),
 assertion or script that covers the case.
@@ -160,3 +160,48 @@ assertion or script that covers the case.
      - ``reset_test_mode`` (test-mode resets of 1 to 4 cycles during traffic,
        seeds 1 to 9, ``make reset-test``), which fails on the release 1.1 RTL
        and top netlist and passes on release 1.2's; run RL3
+   * - R17
+     - high
+     - A load into p1 while independent FADDs read p6, also in bank 1, every
+       cycle. A load write won over reads only while the lane's load beat
+       buffer was full, which it never is once the last returns have been
+       sent, so the load did not complete for as long as the stream ran
+       (30,000 cycles seen), and the loads behind it waited too.
+     - A beat at the head of the load beat buffer goes ahead of reads once it
+       has waited 15 cycles, and a compute-buffer result that it waits for is
+       written first. The interface bounds a load's completion at 200 cycles
+       after its last return while other operations read its bank.
+     - ``load_bank_reads`` (fails on the release 1.2 RTL, ``make
+       bench-release-1-2``), ``banks``
+   * - R18
+     - medium
+     - 64 loads offered back to back, each allocated at the first chance,
+       took 79 cycles: a load record was counted free three cycles after its
+       allocation, so four records served only four loads in five cycles.
+     - The record that the load queue takes in a cycle counts as free for
+       that cycle's ``disp_ready``, which gives one load a cycle.
+     - ``load_rate`` (fails on the release 1.2 RTL)
+   * - R19
+     - medium
+     - A scan shift with load returns still in the lanes. Every clock gate is
+       enabled in shift, so a lane assertion compared a load beat buffer slot
+       overwritten by scan data and stopped every RTL simulation of the
+       documented test sequence.
+     - Every assertion of both levels judges nothing from a shift until the
+       next core reset. The netlists are unchanged by it.
+     - ``shift_reset`` (fails on the release 1.2 RTL)
+   * - R20
+     - medium
+     - ``scan_en`` reaches every scan flop, clock gate and scan output, but
+       every mode held it by case analysis, so it was timed nowhere. The shift
+       constraints declared 50% duty cycles, on which two test clocks are
+       always high, against a sequence that changes ``scan_en`` and
+       ``scan_in`` while all test clocks are low, and ``scan_in`` changed
+       outside its group's 3 ns budget.
+     - The test clocks are 1.25 ns pulses in the constraints and the hand-off
+       SDCs. ``scan_en`` is timed 0 to 3 ns after ``scan_clk0`` in shift and
+       capture, with only the column test clock multiplexers held, and
+       changes only in a period in which groups 1 to 3 do not pulse. Each
+       group's ``scan_in`` changes 1.875 ns after its own edge.
+     - sign-off's slack and sdc checks in ``shift`` and ``capture``, ``make
+       scan-sim`` and its self-test
