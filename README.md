@@ -49,23 +49,20 @@ The specification is in `doc/`, the record of runs in `runs/`, and the sign-off 
 |---|---|
 | `make ci` | the test command, as run on every landing; `.ci/run` runs it as `make -j 6`, and a trial on a clean clone of commit 3abc68b took 18 minutes, its first six beside a sign-off run (21 minutes for commit 03f8246 and 27 minutes for commit cc1ea97, each beside its release build) |
 | `make model` | the protocol models, outside CI |
-| `make -j 2 signoff` | every level to GDS (the top as the release 1.1 base and the metal-only change on it), its hand-off views, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed) and the project's checks on the final layouts, the mask comparison, the changed nets' paths and the reset test on the final top netlist, outside CI; `RELEASE=1` applies the release bars |
+| `make -j 2 signoff` | every level to GDS, its hand-off views, the sign-off command at each level (the lane's beside the top's back end, the top's once the lane's has passed), the project's checks on the final layouts and the reset test on the final top netlist, outside CI; `RELEASE=1` applies the release bars |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, extraction, plain SDC of each mode and corner, chain maps and spare-cell maps |
 | `make views-commit` | copies the small views (LEF, Liberty, SDC, chain maps, spare-cell maps) into `views/`, which sign-off compares with the build |
 | `make bench-sim`, `make xcheck` | the bench's runs and the four-state reset check in the project's simulator |
 | `make scan-sim` | the shift simulation through all 40 chains |
 | `make flat-timing`, `make clock-check`, `make slvt-share` | timing, clock figures and SLVT share across the hierarchy |
 | `make ir-drop`, `make utilization` | static drop at 1.25 times each mode's peak with both levels added, and each level's outline and utilization |
-| `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), with the spares that the top's change takes in use instead, the check seen failing on a removed island, a floating input, a taken spare left tied, taken spares too far from an untaken one and an unreadable change file, and passing on a spare in use, and pictures with the islands marked |
+| `make spare-cells`, `make spare-cells-selftest`, `make spare-pictures` | each final layout's spare cells against its plan (present, at their islands, fixed, tied, unloaded, outside the chains, every row point within 25 um of an island), and the spares that a change file names in use instead, the check seen failing on a removed island, a floating input, a taken spare left tied, taken spares too far from an untaken one and an unreadable change file, and passing on a spare in use, and pictures with the islands marked |
 | `make views-check` | each hand-off view checked as integration would use it: the top on the lane's Liberty against flat timing, every port of each view SDC timed without the sign-off helper against the project's constraints in a session of its corner alone, both LEFs against the routed pins and straps, the chain map against both netlists and the shift simulation |
 | `make reports` | timing of each level and of the flat block in every mode at SS and FF, and the drop, with a summary, in `build/reports/` |
 | `make top-back-chain-crossings` | the final top's scan links between the core and ring clock domains, each of which puts a scan input into a clock crossing and adds two endpoints to those that sign-off's exceptions check counts; `TOP_CHAIN_MAPS` takes other chain maps to compare |
 | `make drc-windows` | the kit's DRC deck on three windows of the top's supply mesh, ahead of sign-off's full run |
-| `make top-base-gds`, `make top-change` | the release 1.1 top rebuilt as the base (from the release 1.1 clock and reset unit in `flow/iris_vpu/base/`) and checked against run RL2's checksums, then the metal-only change of release 1.2 on it (`flow/iris_vpu/eco_r16.tcl` with the change file `flow/iris_vpu/eco_r16.txt`), with the flow's final report and GDS |
-| `make change-paths`, `make change-drc`, `make change-drc-selftest`, `make change-picture` | the worst setup and hold path through each changed net in every mode at SS and FF, the kit's DRC deck on the changed nets' common extent (V0 to M7, both layouts side by side) with only the markers that the same window of the base lacks judged, that judgement seen failing on a speck of M2 beside a small metal-only change, and pictures of the changed nets |
-| `make reset-test`, `make reset-test-base`, `make reset-test-gates`, `make reset-test-gates-base` | the bench's test of test-mode core resets of one to four cycles in traffic with seeds 1 to 9, on the RTL, on the release 1.1 reset unit (must fail), on the final top netlist and on the release 1.1 top netlist (must fail), the lanes from their RTL at gate level |
-| `make mask-compare`, `make mask-compare-selftest` | the release 1.2 GDS against the base, layer by layer, listing every layer that differs and failing on any base layer, and the comparison seen failing on a layout with one cell moved (cases written by `tests/cases/mask_cases.py`) |
-| `make layout-sums-selftest` | the base checksum check seen failing on another layout |
+| `make reset-test`, `make reset-test-base`, `make reset-test-gates` | the bench's test of test-mode core resets of one to four cycles in traffic with seeds 1 to 9, on the RTL, on the release 1.1 reset unit (must fail), and on the final top netlist with the lanes from their RTL |
+| `make bench-release-1-2` | the three tests of this release's fixes (`load_bank_reads`, `load_rate`, `shift_reset`) on the release 1.2 RTL, taken from commit cc1ea97, where each must fail with its own cause |
 | `make top-back-pictures` | pictures of the routed top and of its supply mesh |
 
 ## Tools
