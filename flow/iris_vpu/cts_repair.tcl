@@ -10,6 +10,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     -buffer_name scan_out_buffer_$chain -net_name scan_out_gate_$chain
 }
 
+# scan enable buffer
+# Sign-off times the scan enable in the test modes, so its pin needs a buffer like every input that
+# switches. Port buffering at placement passes over it, because the functional constraints hold it.
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set box [[$block findBTerm scan_en] getBBox]
+set die [$block getDieArea]
+set x [expr {double([$box xMin] + [$box xMax]) / 2 / $microns}]
+set y [expr {double([$box yMin] + [$box yMax]) / 2 / $microns}]
+set x [expr {min(max($x, [$die xMin] / double($microns) + 1.0), [$die xMax] / double($microns) - 1.0)}]
+set y [expr {min(max($y, [$die yMin] / double($microns) + 1.0), [$die yMax] / double($microns) - 1.0)}]
+insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+  -buffer_name scan_en_buffer -net_name scan_en_buffered
+
 # repair at both corners
 estimate_parasitics -placement
 repair_timing_helper
