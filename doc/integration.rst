@@ -490,6 +490,10 @@ The test sequence is as follows.
    which the 1.875 ns point gives, and only in a period in which groups 1 to 3
    do not pulse, since their registers first see it at their edges of the
    next period.
+   In capture the core reset is asserted by ``rst_n``, and also by its
+   synchronizer and hold flops, as in functional mode, so a pattern that
+   captures with ``rst_n`` high must load those flops with zeros, as the
+   chain map allows.
 5. ``scan_out`` is low while ``scan_en`` is low. In ``shift`` the output of a
    chain of group ``g`` changes after the edge of ``scan_clk<g>``.
 
@@ -535,9 +539,9 @@ level lies farther than 25 um from an island. The grids and the mix are
 derived in the Iris-VPU plan (Spare cells). The spare-cell map of each level
 (``views/iris_lane/iris_lane_spares.txt``, ``views/iris_vpu/iris_vpu_spares.txt``)
 lists every spare with its cell, the lower-left corner of its placement in um,
-its orientation and its island. The top's map has a last column, ``state``,
-which reads ``taken`` for the four spares that the release 1.2 change uses and
-``spare`` for the others.
+its orientation and its island. No spare is taken. Once a metal-only change
+has taken spares, the map written with its change file has a last column,
+``state``, which reads ``taken`` or ``spare``.
 
 Every input of a spare is tied to its island's tie-low net
 (``spare_<island>_low``, driven by ``spare_<island>_tielo``), and no output has
@@ -592,77 +596,6 @@ the nearest untaken one, and on a change file with an unknown action. It
 passes on a copy of the top in which one spare has taken over the nets of a
 gate.
 
-The release 1.2 change
-----------------------
-
-Release 1.2 changes the top's test-mode core reset, in metal only, on the
-routed top of release 1.1. In release 1.1 the ``rst_n`` pin drove the core
-reset directly in test mode, while the lanes see it two cycles later, so a
-test-mode reset shorter than five ``scan_clk0`` cycles ended in the top before
-the lanes' last operand-queue credits had arrived (Iris-VPU design review,
-R16). In release 1.2 the pin also loads the reset's hold, and the synchronizer
-and hold stretch the reset as in functional mode, so a test-mode core reset of
-any length can be given. Functional mode is unchanged, and so is test: every
-chain shifts as before, and in capture the core reset is still asserted by
-``rst_n``. Capture can now also see the synchronizer and hold flops drive the
-core reset, as they do in functional mode, so a pattern that captures with
-``rst_n`` high must load them with zeros, as the chain map allows.
-
-The change takes four spares of island ``c4r0``, about 14 um south of
-the reset logic, and makes four nets. The core reset still comes from its
-AND2 (``_13315_``), whose inputs are test mode or synchronizer or hold
-(``_09730_``) and the output of the OR2 ``_13311_``. That OR2 took ``rst_n``
-low or test mode low, and now takes test mode and ``rst_n`` low, or
-synchronizer or hold, so the AND2 gives the same. In functional mode no path
-runs from ``rst_n`` through the OR2, as before.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 60
-
-   * - spare
-     - cell
-     - use
-   * - ``spare_c4r0_07``
-     - ``NAND2x1``
-     - synchronizer or hold, from the two flops' inverted outputs
-       (``r16_reset_stretch``), into ``_13311_``
-   * - ``spare_c4r0_11``
-     - ``AND2x2``
-     - test mode and ``rst_n`` low (``r16_reset_pin``), into ``_13311_`` and
-       the hold's load
-   * - ``spare_c4r0_09``
-     - ``NOR2x1``
-     - the inverse of the hold's load, neither ``r16_reset_pin`` nor the
-       synchronizer (``r16_hold_keep``), into the data logic of hold bits 1
-       and 2
-   * - ``spare_c4r0_00``
-     - ``INVx1``
-     - the hold's load (``r16_hold_load``), into hold bit 0
-
-Each island holds two of each of these cells, so every row point of the top
-still lies within 23.98 um of an untaken spare of every kind
-(``make spare-cells``, run RL3).
-
-Twelve nets, those whose pins changed, were routed again on M2 to M6 with
-every other net held, and no cell was added, removed, moved or resized
-(sign-off's ``frozen`` figures, run RL3). The masks that differ from release
-1.1 are M1 to M6 and V1 to V5: 610 shapes of the base and 1,335 of the new
-layout on those eleven layers, all in the top cell, and no base layer
-(``make mask-compare``, run RL3). The lane is not changed.
-
-The views that changed are those of the top: its netlist, extraction and GDS,
-its three Liberty views (the minimum period of ``clk`` at SS rises from 1,004
-to 1,062 ps), all nine of its view SDCs, whose mean-arrival reference
-registers moved, and its spare-cell map. Its LEF and chain map are as in release 1.1,
-and every view of the lane is as in release 1.1.
-
-The worst path through the changed nets at SS is a reset path from the
-synchronizer to a register of the segment valid array, with +106.8 ps of
-setup slack in ``func``, and the worst hold through them at FF is +38.6 ps,
-from the hold's last bit to the next one's scan input (``make change-paths``,
-run RL3).
-
 Hand-off views
 --------------
 
@@ -702,7 +635,7 @@ record gives the checksum of each.
    * - ``iris_vpu_scan_chains.txt``
      - chain map of the whole block
    * - ``iris_vpu_spares.txt``
-     - spare-cell map: instance, cell, place, island and state
+     - spare-cell map: instance, cell, place and island
 
 The lane's folder holds the same views of ``iris_lane``, which the top's
 netlist and extraction need for flat analysis. ``make views-check`` checks each view
