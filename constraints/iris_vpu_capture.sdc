@@ -12,9 +12,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # test controls
 # Capture holds test mode high, and the scan enable holds every column's test clock multiplexer on
 # the first group's clock. The multiplexers' selects are held here rather than the port, so that
-# the scan enable's fall before the capture pulse is timed as an input to every scan flop and clock
-# gate. The tester changes it only while all test clocks are low, so the multiplexers switch no
-# pulse.
+# the scan enable is timed as an input to every scan flop and clock gate. It changes 1.875 ns into
+# a period in which only scan_clk0 may pulse, and every group's next edge comes 10 ns or more after
+# that period's start, so these paths also cover its rise before the first shift edge. The tester
+# changes it only while all test clocks are low, so the multiplexers switch no pulse.
 set_case_analysis 1 [get_ports test_mode]
 set column_selects [get_pins {u_clkrst.g_column_test*.u_test_clock_mux.u_select_inv/A u_clkrst.g_column_test*.u_test_clock_mux.u_mux/B2}]
 set_case_analysis 0 $column_selects

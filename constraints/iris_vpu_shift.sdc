@@ -11,14 +11,11 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test controls
-# Shift holds test mode high, and the scan enable holds each column's test clock multiplexer on its
-# own group's clock, while the top runs on the first group's. The multiplexers' selects are held
-# here rather than the port, so that the scan enable's rise before the first shift edge is timed as
-# an input to every scan flop and clock gate. The tester changes it only while all test clocks are
-# low, so the multiplexers switch no pulse.
+# Shift holds test mode and the scan enable high for the whole pattern load, so each column
+# runs on its own group's clock and the top on the first group's. The scan enable changes only in
+# periods that capture's constraints time (Iris-VPU integration, Test).
 set_case_analysis 1 [get_ports test_mode]
-set column_selects [get_pins {u_clkrst.g_column_test*.u_test_clock_mux.u_select_inv/A u_clkrst.g_column_test*.u_test_clock_mux.u_mux/B2}]
-set_case_analysis 1 $column_selects
+set_case_analysis 1 [get_ports scan_en]
 
 # outside driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -33,18 +30,12 @@ set_timing_derate -late 1.05 -net_delay
 # every other port, against the first group's clock
 # The resets act straight on the flops in test mode, so they take a budget like any input.
 set tester [at_mean_arrival scan_clk0]
-set test_inputs [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter "direction == input"]
+set test_inputs [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n} -filter "direction == input"]
 set test_outputs [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter "direction == output"]
 set_input_delay {*}$tester -max 3000 $test_inputs
 set_input_delay {*}$tester -min 0 $test_inputs
 set_output_delay {*}$tester -max 3000 $test_outputs
 set_output_delay {*}$tester -min 0 $test_outputs
-
-# The tester changes the scan enable only in a period in which no group after the first pulses its
-# clock (the one after the last shift, or the one of the capture pulse), so groups 1 to 3 first see
-# the new value at their edges of the next period.
-set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
 
 # scan data of each group, against its own clock
 # Group 0 holds the top's chains 0 to 7 and lanes 0 and 1, group g the lanes 2g and 2g + 1.
