@@ -199,9 +199,10 @@ assertion or script that covers the case.
        ``scan_in`` while all test clocks are low, and ``scan_in`` changed
        outside its group's 3 ns budget.
      - The test clocks are 1.25 ns pulses in the constraints and the hand-off
-       SDCs. ``scan_en`` is timed 0 to 3 ns after ``scan_clk0`` in shift and
-       capture, with only the column test clock multiplexers held, and
-       changes only in a period in which groups 1 to 3 do not pulse. Each
-       group's ``scan_in`` changes 1.875 ns after its own edge.
-     - sign-off's slack and sdc checks in ``shift`` and ``capture``, ``make
-       scan-sim`` and its self-test
+       SDCs. ``scan_en`` changes only in a period in which groups 1 to 3 do
+       not pulse, and is timed 0 to 3 ns after ``scan_clk0`` in capture, with
+       only the column test clock multiplexers held, which covers both its
+       rise and its fall. Each group's ``scan_in`` changes 1.875 ns after its
+       own edge.
+     - sign-off's slack and sdc checks in ``capture`` at both levels and in
+       ``shift`` in the lane, ``make scan-sim`` and its self-test

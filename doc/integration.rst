@@ -267,7 +267,7 @@ and wires.
    * - scan enable
      - ``scan_en``
      - held at 0
-     - 3.0 ns
+     - held at 1
      - 3.0 ns
    * - test mode
      - ``test_mode``
@@ -484,12 +484,13 @@ The test sequence is as follows.
    skew. The other test clocks are not used in capture. Raise ``scan_en``
    again at 1.875 ns of the capture period to shift the result out.
 
-   ``scan_en`` is timed 0 to 3 ns after the edge of ``scan_clk0`` in
-   ``shift`` and ``capture``, with the column test clock multiplexers held on
-   each mode's clock. It must change only while all four test clocks are low,
-   which the 1.875 ns point gives, and only in a period in which groups 1 to 3
-   do not pulse, since their registers first see it at their edges of the
-   next period.
+   ``scan_en`` is held high in ``shift`` and timed in ``capture``, 0 to 3 ns
+   after the edge of ``scan_clk0``, with the column test clock multiplexers
+   held on ``scan_clk0``. Every group's first edge after a change comes at
+   least 10 ns after the start of the period of the change, which is the
+   relation that ``capture`` times. So ``scan_en`` must change only while all
+   four test clocks are low, which the 1.875 ns point gives, and only in a
+   period in which groups 1 to 3 do not pulse.
    In capture the core reset is asserted by ``rst_n``, and also by its
    synchronizer and hold flops, as in functional mode, so a pattern that
    captures with ``rst_n`` high must load those flops with zeros, as the

@@ -1278,17 +1278,20 @@ of the top, against its own 10 ns clock.
      - 823 ps
    * - ``scan_en``
      - held at 0
-     - 3.0 ns
+     - held at 1 in ``shift``, 3.0 ns in ``capture``
      - none
    * - ``test_mode``
      - held at 0
      - held at 1
      - none
 
-``scan_en`` is timed in ``shift`` and ``capture`` like the other inputs, since
-it reaches every scan flop and clock gate. At the top its rise and fall are
-timed against ``scan_clk0``, and the column test clock multiplexers that it
-selects are held by case analysis in each mode instead of the port.
+``scan_en`` is timed in ``capture`` like the other inputs, since it reaches
+every scan flop and clock gate, and the column test clock multiplexers that it
+selects are held on ``scan_clk0`` by case analysis instead of the port. It
+changes only in a period in which groups 1 to 3 do not pulse, so every group's
+next edge comes at least 10 ns after the start of that period, and the capture
+relation covers its rise before shift as well as its fall before capture. The
+lane times it in both test modes against its own clock.
 
 Project checks
 --------------
