@@ -144,8 +144,9 @@ module iris_vpu_scan_tb;
 
   // One tester period. Group g pulses its clock for 1.25 ns from 2.5 g ns, and its scan inputs
   // change 0.625 ns after its pulse, while all four test clocks are low. The scan enable changes
-  // after the first group's pulse, and only in a period in which no other group pulses, as the
-  // multicycle paths of the shift constraints assume.
+  // after the first group's pulse, and only in a period in which no other group pulses, so that
+  // every group's next edge is at least 10 ns after the period's start, as the capture constraints
+  // time it.
   task automatic run_period(logic [3:0] groups, logic enable, bit random);
     if (enable !== scan_en && groups[3:1] != 3'b000)
       fail($sformatf("scan_en changes in a period in which groups %b pulse", groups));
