@@ -12,9 +12,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # test controls
 # Capture holds test mode high, and the scan enable holds every column's test clock multiplexer on
 # the first group's clock. The multiplexers' selects are held here rather than the port, so that
-# the scan enable's fall before the capture pulse is timed as an input to every scan flop and clock
-# gate. The tester changes it only while all test clocks are low, so the multiplexers switch no
-# pulse.
+# the scan enable is timed as an input to every scan flop and clock gate. It changes 1.875 ns into
+# a period in which only scan_clk0 may pulse, and every group's next edge comes 10 ns or more after
+# that period's start, so these paths also cover its rise before the first shift edge. The tester
+# changes it only while all test clocks are low, so the multiplexers switch no pulse.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins {u_clkrst.g_column_test*.u_test_clock_mux.u_select_inv/A u_clkrst.g_column_test*.u_test_clock_mux.u_mux/B2}]
 
@@ -30,15 +31,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # every other port, against the first group's clock
 # The resets act straight on the flops in test mode, so they take a budget like any input.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
 
 # scan data, against the first group's clock
 # Capture pulses the four test clocks together, and the roots give every column scan_clk0, so the
 # scan ports of every group are timed against it.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[4].data[105]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_lq.count[4][79]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]

@@ -11,13 +11,11 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # test controls
-# Shift holds test mode high, and the scan enable holds each column's test clock multiplexer on its
-# own group's clock, while the top runs on the first group's. The multiplexers' selects are held
-# here rather than the port, so that the scan enable's rise before the first shift edge is timed as
-# an input to every scan flop and clock gate. The tester changes it only while all test clocks are
-# low, so the multiplexers switch no pulse.
+# Shift holds test mode and the scan enable high for the whole pattern load, so each column
+# runs on its own group's clock and the top on the first group's. The scan enable changes only in
+# periods that capture's constraints time (Iris-VPU integration, Test).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_pins {u_clkrst.g_column_test*.u_test_clock_mux.u_select_inv/A u_clkrst.g_column_test*.u_test_clock_mux.u_mux/B2}]
+set_case_analysis 1 [get_ports scan_en]
 
 # outside driver and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,23 +29,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # every other port, against the first group's clock
 # The resets act straight on the flops in test mode, so they take a budget like any input.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
-
-# The tester changes the scan enable only in a period in which no group after the first pulses its
-# clock (the one after the last shift, or the one of the capture pulse), so groups 1 to 3 first see
-# the new value at their edges of the next period.
-set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n} -filter {direction == input}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n} -filter {direction == input}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
 
 # scan data of each group, against its own clock
 # Group 0 holds the top's chains 0 to 7 and lanes 0 and 1, group g the lanes 2g and 2g + 1.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == input}]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == input}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -max 3000 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == output}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.source[8][9]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == output}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == input}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == input}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == output}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_pib.done[379]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7] scan_in[8] scan_out[8] scan_in[9] scan_out[9] scan_in[10] scan_out[10] scan_in[11] scan_out[11] scan_in[12] scan_out[12] scan_in[13] scan_out[13] scan_in[14] scan_out[14] scan_in[15] scan_out[15]} -filter {direction == output}]
 set_input_delay -clock scan_clk1 -reference_pin [get_pins u_lane2/clk] -max 3000 [get_ports {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19] scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23]} -filter {direction == input}]
 set_input_delay -clock scan_clk1 -reference_pin [get_pins u_lane2/clk] -min 0 [get_ports {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19] scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23]} -filter {direction == input}]
 set_output_delay -clock scan_clk1 -reference_pin [get_pins u_lane2/clk] -max 3000 [get_ports {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18] scan_in[19] scan_out[19] scan_in[20] scan_out[20] scan_in[21] scan_out[21] scan_in[22] scan_out[22] scan_in[23] scan_out[23]} -filter {direction == output}]
