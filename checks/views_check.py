@@ -400,7 +400,7 @@ def reaches(net, cells, driven, port):
         if net not in driven:
             return False
         instance, cell, pin = driven[net]
-        if not re.match(r"(BUF|HB|INV)", cell):
+        if not re.match(r"(BUF|HB|INV|CKINV)", cell):
             return False
         net = cells[instance][1]["A"]
     return False
@@ -420,7 +420,7 @@ def trace(cells, driven, out_port, in_port, lanes):
         inputs = cells[instance][1]
         if re.match(r"(BUF|HB)", cell):
             net = inputs["A"]
-        elif cell.startswith("INV"):
+        elif re.match(r"(CK)?INV", cell):
             inversions += 1
             net = inputs["A"]
         elif re.match(r"AND2x", cell):
