@@ -11,15 +11,12 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-This is release 1.2, commit cc1ea97, and both levels passed the whole
+This is release 1.3, commit 142e6bc, and both levels passed the whole
 sign-off with its release bars in every mode from one clean build of that
-commit (run RL3). The lane's layout is bit for bit that of run SP1, the first
-with the spare cells, and the top's is that of release 1.1 (commit 03f8246, run
-RL2) with the metal-only change described below. A figure that names RL2 was
-measured on release 1.1, and the record of run RL3 sets the figures that it
-measured again beside RL2's. Release 1.0 was commit a86b691 (run RL1), and a
-figure that names RL1 or an earlier run was not measured again. What remains
-open is listed at the end.
+commit (run RL4), in which both levels were laid out anew from the release 1.3
+RTL and constraints. A figure that names an earlier run was measured on an
+earlier layout and was not measured again. What remains open is listed at the
+end.
 
 Outline and pins
 ----------------
@@ -44,9 +41,8 @@ Outline and pins
 
 The block occupies every layer up to M9 over its whole outline. The chip
 connects to it only through the pins below and the bumps on the M9 straps. Pin
-and strap coordinates are read from the top's final layout (run RL2). The
-straps are those of TR11 and RL1, and the ring pins stand 4.99 um further east
-than in RL1, where they were at x = 107.82 to 112.81 um.
+and strap coordinates are read from the top's final layout (run RL4). The
+straps are those of TR11 and RL1.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +61,7 @@ than in RL1, where they were at x = 107.82 to 112.81 um.
    * - south
      - M5, M7
      - 20: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
-     - in the channel between lane columns 0 and 1, x = 112.81 to 117.78 um
+     - in the channel between lane columns 0 and 1, x = 107.82 to 112.81 um
    * - north, east
      - none
      -
@@ -131,26 +127,26 @@ peak power.
      - sum
    * - func
      - ``VDD``
-     - 3.93 mV (0.62%)
-     - 4.64 mV (0.74%)
-     - 8.57 mV (1.36%)
+     - 3.94 mV (0.63%)
+     - 4.44 mV (0.70%)
+     - 8.38 mV (1.33%)
    * - func
      - ``VSS``
-     - 3.97 mV (0.63%)
-     - 4.42 mV (0.70%)
-     - 8.39 mV (1.33%)
+     - 3.76 mV (0.60%)
+     - 4.53 mV (0.72%)
+     - 8.29 mV (1.32%)
    * - shift
      - ``VDD``
-     - 1.40 mV (0.22%)
-     - 1.22 mV (0.19%)
-     - 2.62 mV (0.42%)
+     - 1.34 mV (0.21%)
+     - 1.35 mV (0.21%)
+     - 2.69 mV (0.43%)
    * - shift
      - ``VSS``
-     - 1.11 mV (0.18%)
-     - 1.19 mV (0.19%)
-     - 2.30 mV (0.37%)
+     - 1.20 mV (0.19%)
+     - 1.15 mV (0.18%)
+     - 2.35 mV (0.37%)
 
-These figures are from run RL2 (first measured in IR12), with the bumps
+These figures are from the layouts of run RL4 (``make reports``), with the bumps
 above. The lane's figures were solved on the lane's final layout of the same
 run and do not change with the top's grid or bumps. The functional peak takes flop
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
@@ -197,19 +193,19 @@ netlist and both levels' extraction) at the slow corner.
      - measured
      - run
    * - latest arrival at any flop (insertion delay)
-     - 412.2 ps
-     - RL2
+     - 434.2 ps
+     - RL4
    * - spread of arrivals over all flops (skew)
-     - 51.2 ps
-     - RL2
+     - 63.3 ps
+     - RL4
    * - latest arrival at any flop at FF
-     - 269.7 ps
-     - RL2
+     - 282.8 ps
+     - RL4
    * - lane clock pin to the lane's flops, early to late, lane alone
-     - 143.0 to 204.7 ps
-     - RL2
+     - 150.0 to 210.8 ps
+     - RL4
 
-The earliest late arrival at a flop is therefore 361.0 ps after the ``clk``
+The earliest late arrival at a flop is therefore 370.9 ps after the ``clk``
 edge. The spare flops are leaves of the same tree and are counted. The ring node's flops on ``ring_clk`` are not part of these figures, and
 the insertion delay of ``ring_clk`` has not been recorded in a run. The block's
 Liberty views time every arc from the clock pin and carry no source latency,
@@ -282,9 +278,9 @@ lane, because those clocks reach no register of the top outside the lanes. The
 resets are asynchronous at the pins and have no hold check in ``func``.
 
 Sign-off timed the top on the lane's views within these budgets in all three
-modes at SS, TT and FF without a failing path (run RL2). The flat block's
+modes at SS, TT and FF without a failing path (run RL4). The flat block's
 worst slack at each interface in ``func``, setup at SS and hold at SS or FF, was as
-follows (``make reports``, run RL2).
+follows (``make reports`` on the layouts of run RL4).
 
 .. list-table::
    :header-rows: 1
@@ -298,38 +294,38 @@ follows (``make reports``, run RL2).
    * - dispatch
      - in
      - 590 ps
-     - +190.1 ps
-     - +21.0 ps
+     - +163.5 ps
+     - +16.9 ps
    * - dispatch
      - out
      - 590 ps
-     - +182.8 ps
-     - +89.1 ps
+     - +139.4 ps
+     - +108.2 ps
    * - completion
      - out
      - 590 ps
-     - +142.6 ps
-     - +84.4 ps
+     - +159.1 ps
+     - +64.3 ps
    * - load/store
      - in
      - 470 ps
-     - +170.6 ps
-     - +10.7 ps
+     - +120.9 ps
+     - +3.9 ps
    * - load/store
      - out
      - 470 ps
-     - +153.6 ps
-     - +48.5 ps
+     - +118.0 ps
+     - +51.1 ps
    * - ring
      - in
      - 2,250 ps
-     - +2,164.3 ps
-     - +49.0 ps
+     - +2,144.3 ps
+     - +49.3 ps
    * - ring
      - out
      - 2,250 ps
-     - +2,305.1 ps
-     - +99.0 ps
+     - +2,282.4 ps
+     - +100.7 ps
 
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
@@ -460,9 +456,9 @@ flops form 40 chains in four stagger groups.
      - lane ``i`` (``u_lane<i>``)
      - ``scan_clk<i div 2>``
 
-No chain crosses a lane or a group. Each lane chain holds 1,711 or 1,712
+No chain crosses a lane or a group. Each lane chain holds 1,712 or 1,713
 flops in the lane's final layout, and each of the top's eight chains 1,532
-flops (run RL2). The spare flops stand outside every chain.
+flops (run RL4). The spare flops stand outside every chain.
 
 The test sequence is as follows.
 
