@@ -502,14 +502,14 @@ The test sequence is as follows.
      - measured
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
-     - 2,315 ps
-     - RL3
+     - 2,329.6 ps
+     - RL4
    * - hold slack in ``shift`` at SS and FF
-     - +29.1 ps, +5.3 ps
-     - RL3
+     - +24.0 ps, +1.8 ps
+     - RL4
    * - hold slack in ``capture`` at FF
-     - +3.36 ps (``ring_out_data[7]``)
-     - RL3
+     - +1.8 ps (a chain hop in the load queue)
+     - RL4
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
 of both levels and opens with two comment lines. Each chain then has a line of
@@ -641,8 +641,8 @@ with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
 the shift simulation. Both timing sessions read the view SDC of their corner,
-so both count every budget from the same register, and on the views of run RL2 the
-largest difference was -1.0 ps (setup out of the lanes at SS; -0.7 ps in RL1). With the
+so both count every budget from the same register, and on the views of run RL4 the
+largest difference was -0.5 ps (setup out of the lanes at SS). With the
 helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
 helper takes the register nearest the mean arrival of the registers that a
 session sees, which on the lane's views are the top's alone and in flat
@@ -668,21 +668,24 @@ Open items
 ----------
 
 The sign-off's pending list holds no item, and both levels passed their
-release runs (RL3). The following are not met or rest on an estimate.
+release runs (RL4). The following are not met or rest on an estimate.
 
-- The top's own logic is 45,201 cells after synthesis (run RL3) against its
+- The top's own logic is 45,002 cells after synthesis (run RL4) against its
   planned 17,000, as the Iris-VPU design review records (R15).
-- Two mutants survive that no port-level test can see: an inverted clock at
-  one load-buffer slot's clock gate, and the column-2 test clock select,
-  which only shift shows. A checker bound to the clock gate cells catches the
-  first, but sign-off's design check refuses a bind in the bench (run M4).
+- Two mutants survive at each level that no port-level test can see: an
+  inverted clock at one load-buffer slot's clock gate (both levels), the
+  column-2 test clock select, which only shift shows (top), and the compute
+  write buffer's drain pointer held still (lane), which changes only the
+  order between banks that the interface leaves free. A checker bound to the
+  clock gate cells catches the first, but sign-off's design check refuses a
+  bind in the bench (run M4).
 - The spare flops take their clock from the tree, so their clock pins
-  toggle, because sign-off accepts no unclocked register, and flat capture
-  hold at FF is +3.36 ps at ``ring_out_data[7]`` (run RL3).
+  toggle, because sign-off accepts no unclocked register.
 - Every arc through an SRAM rests on the typical-only model, and the power
   and drop figures on the SRAMs' fixed power.
-- The lane's equivalence check leaves 199 of 21,020 compare points, at the
-  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL3).
-- Flat hold at FF in ``func`` is +5.3 ps (run RL3), and +10.7 ps at the load
-  data inputs (run RL2).
+- The lane's equivalence check leaves 200 of 21,032 compare points, at the
+  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL4).
+- Hold at FF is thin: +1.0 ps at the top by sign-off and +1.8 ps flat, on a
+  scan chain hop between two load-queue flops (``u_lq.row_mask``), which
+  every mode times, and +3.9 ps flat at the load data inputs (run RL4).
 - The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.
