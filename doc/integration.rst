@@ -152,8 +152,8 @@ run and do not change with the top's grid or bumps. The functional peak takes fl
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
 toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
 SRAM power is a fixed figure and not a model, so the drop figures are
-estimates. At 1.25 times the functional peak the block draws 300.0 mW, or
-476 mA on each rail, and 64.62 mW in shift (run RL2).
+estimates. At 1.25 times the functional peak the block draws 298.75 mW, or
+474 mA on each rail, and 65.50 mW in shift (run RL4).
 
 Clocks
 ------
@@ -551,7 +551,7 @@ spares and the tie nets are marked do-not-touch.
 .. figure:: images/iris_lane_spares.png
    :width: 50%
 
-   The lane's final layout in run RL2 (as in SP1), cells in grey, the five SRAM banks at
+   The lane's final layout in run RL4, cells in grey, the five SRAM banks at
    the sides and the 14 spare islands marked in green (``make spare-pictures``
    also draws the top's 28).
 
