@@ -61,4 +61,9 @@ EC6        5db292c  iris_vpu  change, checks   -231   --       +38    --       0
 EC7        dce948b  iris_vpu  change, checks   +107   0        +39    --       0         --       --     the release 1.2 change
 RL3        cc1ea97  iris_lane release build    +44    0        +8.2   0        0         8,931    32,686 release 1.2: SIGNOFF PASS with --release, as RL2
 RL3        cc1ea97  iris_vpu  release build    +143   0        +5.3   0        0         9,572    63,375 release 1.2: SIGNOFF PASS with --release, frozen passes
+LS6        ab3f051  iris_lane sign-off         +32    0        +9.0   0        0         8,873    32,597 FAIL: record only (new figures), record in RL4
+TS4        ab3f051  iris_vpu  sign-off, part   +109   0        +1.0   --       --        --       --     FAIL: crossings, electrical; record in RL4
+TS5        142e6bc  iris_vpu  sign-off, part   +109   0        +1.0   --       --        9,467    --     15 checks pass; record in RL4
+RL4        142e6bc  iris_lane release build    +32    0        +9.0   0        0         8,873    32,597 release 1.3: SIGNOFF PASS with --release (lock N/A, see RL4)
+RL4        142e6bc  iris_vpu  release build    +109   0        +1.0   0        0         9,467    62,376 release 1.3: SIGNOFF PASS with --release
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
