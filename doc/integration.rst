@@ -571,16 +571,16 @@ A metal-only change takes a spare as follows.
 5. Sign the level off again, with its ``[frozen]`` check keeping the base
    layers of the released layout.
 
-The top's change file is ``flow/iris_vpu/eco_r16.txt`` (make variable
-``TOP_CHANGE``). It holds one action a line, ``take``, ``net`` (a new net),
-``connect`` or ``disconnect``, and ``#`` comments. The check and the map read
-only the ``take`` lines, and any other line stops both. The lane has no
-change.
+A change file holds one action a line, ``take``, ``net`` (a new net),
+``connect`` or ``disconnect``, and ``#`` comments. The spare check and the map
+read it from the ``CHANGE`` variable of their scripts and take only the
+``take`` lines, and any other line stops both. Neither level of this release
+has a change.
 
 ``make spare-cells`` checks each final layout against its plan: every spare is
 present, within 10 um of its island's centre, fixed, tied and unloaded, each
 flop clocked from the tree and outside the chains, and every row point lies
-within 25 um of a whole island. A spare that the change takes must instead be
+within 25 um of a whole island. A spare that a change takes must instead be
 in use, with every input on a net driven by other than its island's tie cells
 and a load on its output. An island stays whole while it holds all its untaken
 spares. For each cell of which the change takes a spare, every row point must
