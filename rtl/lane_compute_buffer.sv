@@ -54,20 +54,25 @@ module lane_compute_buffer (
   end
 
   // drain candidate, one bank in turn, preferring banks that no pending read needs
-  // the candidate comes from flops alone, because its write data goes straight to the bank pins
+  // the candidate comes from flops alone, because its write data goes straight to the bank pins.
+  // A load beat that must go first and waits for a result here takes the candidate for its own bank
+  // even while that bank is read, since the preference for unread banks would otherwise hold it.
 
   logic [4:0] drain_pointer;
+  logic [4:0] urgent_bank;
   logic [4:0] quiet_bank;
   logic [4:0] choice_bank;
   logic [4:0] upper_bank;
 
+  assign urgent_bank = {5{load_urgent & load_pending & load_blocked}} & load_bank & pending_bank;
   assign quiet_bank = pending_bank & ~read_demand;
-  assign choice_bank = (quiet_bank != 5'd0) ? quiet_bank : pending_bank;
+  assign choice_bank = (urgent_bank != 5'd0) ? urgent_bank
+                     : (quiet_bank != 5'd0) ? quiet_bank : pending_bank;
   assign upper_bank = choice_bank & ~(drain_pointer - 5'd1);
   assign drain_bank = (upper_bank != 5'd0) ? (upper_bank & (~upper_bank + 5'd1))
                                            : (choice_bank & (~choice_bank + 5'd1));
 
-  // a load that must go first and waits for this buffer turns the candidate to the load's bank
+  // the turn stays on an urgent load's bank
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_pointer <= 5'b00001;
