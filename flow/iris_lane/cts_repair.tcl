@@ -33,6 +33,11 @@ set y [expr {min(max($y, [$die yMin] / double($microns) + 1.0), [$die yMax] / do
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# timing repair removes buffers it finds needless, this one included, and then drives logic from the pin
+set scan_en_net [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch [get_cells -of_objects $scan_en_net]
+set_dont_touch $scan_en_net
+
 # repair at both corners
 estimate_parasitics -placement
 repair_timing_helper
