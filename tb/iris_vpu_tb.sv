@@ -133,6 +133,7 @@ module iris_vpu_tb;
 
     function new(operation op);
       this.op = op;
+      dispatched = -1;
       completed = 0;
       measured = 0;
       alloc_delay = 0;
@@ -247,6 +248,7 @@ module iris_vpu_tb;
   int           writers[REGISTERS];
   logic [REGISTERS-1:0] pinned;
   flight        queued[$];
+  flight        on_event[$];
   flight        alloc_queue[$];
   flight        return_pool[$];
   flight        lq_owner[LQ_IDS];
@@ -714,19 +716,25 @@ module iris_vpu_tb;
   endfunction
 
   // registers
+  function automatic bit names_register(operation op, int r);
+    if (op.writes_register() && op.dst == r)
+      return 1;
+    for (int k = 0; k < 3; k++)
+      if (op.used[k] && op.src[k] == r)
+        return 1;
+    return 0;
+  endfunction
+
   // free now, and not named by an operation still waiting to be dispatched
   function automatic bit register_free(int r);
     if (readers[r] != 0 || writers[r] != 0 || pinned[r])
       return 0;
-    foreach (queued[i]) begin
-      operation op;
-      op = queued[i].op;
-      if (op.writes_register() && op.dst == r)
+    foreach (queued[i])
+      if (names_register(queued[i].op, r))
         return 0;
-      for (int k = 0; k < 3; k++)
-        if (op.used[k] && op.src[k] == r)
-          return 0;
-    end
+    foreach (on_event[i])
+      if (names_register(on_event[i].op, r))
+        return 0;
     return 1;
   endfunction
 
@@ -833,23 +841,36 @@ module iris_vpu_tb;
     return -1;
   endfunction
 
+  // the event that an operation waits for has happened, and its delay has passed
+  function automatic bit event_passed(flight item);
+    longint at;
+    if (item.after == null)
+      return 1;
+    case (item.after_kind)
+      AFTER_DISPATCH:    at = item.after.dispatched;
+      AFTER_LAST_RETURN: at = item.after.last_return;
+      default:           at = item.after.completed ? item.after.completed_at : -1;
+    endcase
+    return at >= 0 && cycle >= at + item.after_delay;
+  endfunction
+
+  // operations waiting in on_event go ahead of the queue as soon as their event has passed
   function automatic flight next_dispatch();
     flight candidate;
     operation op;
     int tag;
+    int waiting;
     candidate = null;
-    if (queued.size() != 0) begin
-      if (queued[0].after != null) begin
-        longint at;
-        case (queued[0].after_kind)
-          AFTER_DISPATCH:    at = queued[0].after.dispatched;
-          AFTER_LAST_RETURN: at = queued[0].after.last_return;
-          default:           at = queued[0].after.completed ? queued[0].after.completed_at : -1;
-        endcase
-        if (at < 0 || cycle < at + queued[0].after_delay)
-          return null;
+    waiting = -1;
+    foreach (on_event[i])
+      if (event_passed(on_event[i]) && may_dispatch(on_event[i].op)) begin
+        waiting = i;
+        break;
       end
-      if (!may_dispatch(queued[0].op))
+    if (waiting >= 0) begin
+      candidate = on_event[waiting];
+    end else if (queued.size() != 0) begin
+      if (!event_passed(queued[0]) || !may_dispatch(queued[0].op))
         return null;
       candidate = queued[0];
     end else if (traffic_left > 0) begin
@@ -864,7 +885,9 @@ module iris_vpu_tb;
     tag = free_tag();
     if (tag < 0)
       return null;
-    if (queued.size() != 0)
+    if (waiting >= 0)
+      on_event.delete(waiting);
+    else if (queued.size() != 0)
       void'(queued.pop_front());
     else
       traffic_left--;
@@ -1297,6 +1320,7 @@ module iris_vpu_tb;
     foreach (flights[t])
       flights[t] = null;
     in_order.delete();
+    on_event.delete();
     alloc_queue.delete();
     return_pool.delete();
     for (int r = 0; r < REGISTERS; r++) begin
@@ -1350,7 +1374,7 @@ module iris_vpu_tb;
   end
 
   function automatic bit status_settled();
-    return in_order.size() == 0 && queued.size() == 0 && traffic_left == 0 &&
+    return in_order.size() == 0 && queued.size() == 0 && on_event.size() == 0 && traffic_left == 0 &&
            $realtime - status_changed_at > STATUS_SETTLE_NS;
   endfunction
 
@@ -1485,11 +1509,11 @@ module iris_vpu_tb;
   task automatic wait_idle(int limit);
     longint start;
     start = cycle;
-    while (queued.size() != 0 || traffic_left > 0 || in_order.size() != 0 || disp_offer != null) begin
+    while (queued.size() != 0 || on_event.size() != 0 || traffic_left > 0 || in_order.size() != 0 || disp_offer != null) begin
       next_cycle();
       if (cycle - start > limit) begin
         fail($sformatf("not idle after %0d cycles: %0d in flight, %0d to dispatch%s", limit, in_order.size(),
-                       queued.size(), in_order.size() != 0 ? {", oldest ", in_order[0].op.describe()} : ""));
+                       queued.size() + on_event.size(), in_order.size() != 0 ? {", oldest ", in_order[0].op.describe()} : ""));
         return;
       end
     end
@@ -1498,7 +1522,7 @@ module iris_vpu_tb;
   task automatic wait_program(int limit);
     longint start;
     start = cycle;
-    while (queued.size() != 0 || disp_offer != null) begin
+    while (queued.size() != 0 || on_event.size() != 0 || disp_offer != null) begin
       next_cycle();
       if (cycle - start > limit) begin
         fail($sformatf("queued not dispatched after %0d cycles", limit));
@@ -2622,6 +2646,105 @@ module iris_vpu_tb;
     store_registers({REGISTERS{1'b1}});
   endtask
 
+  // a load into p2 while its FADD's result waits in the compute write buffer, because a stream of
+  // full-length operations reads p12 in bank 2 in every cycle. The stream writes bank 1 in every cycle,
+  // and a short load into p36 in bank 1 leaves results of that bank waiting in the buffer as well.
+  task automatic test_load_behind_result();
+    logic [REGISTERS-1:0] exclude;
+    logic [3:0] func;
+    int source;
+    int dst;
+    int operations;
+    int unread;
+    bit partial;
+    string mask_kind;
+    longint start;
+    longint stream_end;
+    operation op;
+    flight refill;
+    flight writer;
+    flight load;
+    flavor = 0;
+    load_all_registers();
+    ld_idle_percent = 0;
+    alloc_delay_max = 0;
+    st_ready_percent = 100;
+    load_wait_checked = 1;
+
+    // p36, segments 0 to 3
+    op = make_full_load(36);
+    for (int s = 4; s < SEGMENTS; s++)
+      op.count[s] = 0;
+    for (int k = op.returns.size() - 1; k >= 0; k--)
+      if (op.returns[k].segment >= 4)
+        op.returns.delete(k);
+    refill = new(op);
+    refill.alloc_delay = 0;
+
+    // through a variable, since the sign-off simulation hands new() a null for a call result
+    op = make_fp(4, 2, 12, 8, 0, 0);
+    writer = new(op);
+
+    // p2 again in the cycle after the FADD completes
+    op = one_return_load(2, 0);
+    partial = rng_test.chance(50);
+    mask_kind = "full";
+    if (partial) begin
+      op.returns[0].mask = (rng_test.word64() | 64'h1) & ~64'h2;
+      mask_kind = "partial";
+    end
+    load = new(op);
+    load.alloc_delay = 0;
+    load.after = writer;
+
+    start = cycle;
+    stream_end = -1;
+    operations = 0;
+    unread = 0;
+    while (stream_end < 0 || cycle < stream_end) begin
+      if (cycle - start == 100) begin
+        queued.push_back(refill);
+        queued.push_back(writer);
+        on_event.push_back(load);
+      end else if (queued.size() == 0) begin
+        exclude = 0;
+        exclude[36] = 1;
+        if (disp_offer != null)
+          exclude[disp_offer.op.dst] = 1;
+        dst = free_register(1, exclude);
+        if (dst >= 0) begin
+          func = 4'(rng_test.range(4, 6));
+          source = bank_register(3, -1);
+          void'(push(make_fp(func, dst, 12, source, 0, 31)));
+          operations++;
+        end
+      end
+      next_cycle();
+      if (writer.completed && readers[12] == 0)
+        unread++;
+      if (stream_end < 0 && load.dispatched >= 0)
+        stream_end = load.dispatched + 3000;
+      if (stream_end < 0 && cycle - start > 8000) begin
+        fail($sformatf("%s not dispatched %0d cycles into the stream", load.op.describe(), cycle - start));
+        break;
+      end
+    end
+
+    // the load must have been waiting on a result that the stream kept out of bank 2
+    if (stream_end >= 0 && (load.last_return < 0 || load.last_return >= stream_end))
+      fail($sformatf("%s had no return taken while the stream ran", load.op.describe()));
+    if (unread != 0)
+      fail($sformatf("no operation in flight read p12 in %0d cycles after %s completed", unread, writer.op.describe()));
+    wait_idle(40000);
+
+    $display("load into p2 behind its FADD result (%s mask): dispatched %0d cycles after the FADD completed, allocation and return taken %0d and %0d cycles after dispatch, completed %0d cycles after its return in cycle %0d, bound %0d",
+             mask_kind, load.dispatched - writer.completed_at, load.allocated_at - load.dispatched,
+             load.last_return - load.dispatched, load.completed_at - load.last_return, load.completed_at, LOAD_WAIT_BOUND);
+    $display("FADD into p2 completed %0d cycles after its dispatch, load into p36 %0d cycles after its dispatch, %0d stream operations until cycle %0d",
+             writer.completed_at - writer.dispatched, refill.completed_at - refill.dispatched, operations, stream_end);
+    store_registers({REGISTERS{1'b1}});
+  endtask
+
   // loads offered in consecutive cycles and allocated at the first chance
   // Only the last four have returns, because a load with returns holds its load-queue entry for many
   // cycles and the queue would then hold dispatch back rather than the load records.
@@ -2803,23 +2926,24 @@ module iris_vpu_tb;
 
   task automatic run_one(string name);
     case (name)
-      "workload":        test_workload();
-      "fp":              test_fp();
-      "int":             test_int();
-      "loads":           test_loads();
-      "load_early":      test_load_early();
-      "completion":      test_completion();
-      "reset_core":      test_reset_core();
-      "reset_ring":      test_reset_ring();
-      "reset_test_mode": test_reset_test_mode();
-      "stress":          test_stress();
-      "ring":            test_ring();
-      "cases":           test_cases();
-      "banks":           test_banks();
-      "load_bank_reads": test_load_bank_reads();
-      "load_rate":       test_load_rate();
-      "shift_reset":     test_shift_reset();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":           test_workload();
+      "fp":                 test_fp();
+      "int":                test_int();
+      "loads":              test_loads();
+      "load_early":         test_load_early();
+      "completion":         test_completion();
+      "reset_core":         test_reset_core();
+      "reset_ring":         test_reset_ring();
+      "reset_test_mode":    test_reset_test_mode();
+      "stress":             test_stress();
+      "ring":               test_ring();
+      "cases":              test_cases();
+      "banks":              test_banks();
+      "load_bank_reads":    test_load_bank_reads();
+      "load_behind_result": test_load_behind_result();
+      "load_rate":          test_load_rate();
+      "shift_reset":        test_shift_reset();
+      default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
