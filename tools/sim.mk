@@ -6,7 +6,7 @@ SIM_PERIOD_NS ?= 1.176
 BENCH_MODEL := model/iris_fp32.sv model/iris_int.sv model/iris_vpu_model.sv
 BENCH_DESIGN ?= $(sort $(wildcard sim/*.sv)) $(sort $(wildcard rtl/*.sv))
 BENCH_RUNS ?= workload:1 fp:2 int:3 loads:4 load_early:5 completion:6 reset_test_mode,reset_core:7 reset_ring:8 stress:9 ring:10 cases:11 banks:12 \
-  load_bank_reads:13 load_rate:14 shift_reset:15
+  load_bank_reads:13 load_rate:14 shift_reset:15 load_behind_result:16
 
 # $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS,LOG): passes on exit 0 with BENCH PASS as the last line of the log, messages in LOG.err
 SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) +period_ns=$(SIM_PERIOD_NS) > $(5) 2> $(5).err \
@@ -185,31 +185,24 @@ reset-test-gates-base:
 	@$(call reset_seeds,$(RESET_BUILD)/gates_base.f,$(RESET_BUILD)/gates_base,-nospecify); \
 	$(call reset_caught,reset-test-gates-base,$(RESET_BUILD)/gates_base)
 
-# the load wait, load dispatch rate and shift-from-traffic tests on the release 1.2 RTL, which must each
-# fail there on their own cause: a bench error on the load wait, a bench error on the dispatch rate, and
-# a failed design assertion, each in a run that reached its end or stopped on the assertion
-RELEASE_1_2 := cc1ea97
-RELEASE_BUILD ?= build/release_1_2
-RELEASE_RUNS := load_bank_reads:13:load_wait load_rate:14:dispatch_rate shift_reset:15:assertion
-
-.PHONY: bench-release-1-2
-
-bench-release-1-2:
-	@git rev-parse -q --verify '$(RELEASE_1_2)^{commit}' > /dev/null \
-	  || { echo "bench-release-1-2: commit $(RELEASE_1_2) is missing"; exit 1; }
-	@rm -rf $(RELEASE_BUILD)
-	@mkdir -p $(RELEASE_BUILD)
-	@git archive -o $(RELEASE_BUILD)/rtl.tar $(RELEASE_1_2) rtl && tar -x -f $(RELEASE_BUILD)/rtl.tar -C $(RELEASE_BUILD) \
-	  || { echo "bench-release-1-2: the RTL of $(RELEASE_1_2) can't be written out"; exit 1; }
-	@test -f $(RELEASE_BUILD)/rtl/iris_vpu.sv || { echo "bench-release-1-2: $(RELEASE_BUILD)/rtl holds no top"; exit 1; }
-	@printf '%s\n' $(BENCH_MODEL) $(sort $(wildcard sim/*.sv)) $$(ls $(RELEASE_BUILD)/rtl/*.sv | sort) tb/iris_vpu_tb.sv > $(RELEASE_BUILD)/bench.f
-	@! grep -q '^rtl/' $(RELEASE_BUILD)/bench.f || { echo "bench-release-1-2: the file list takes the current RTL"; exit 1; }
+# $(call release_bench,TARGET,COMMIT,BUILD,RUNS,RELEASE): each run of RUNS (test:seed:cause) on the RTL
+# of COMMIT must fail there on its cause, in a run that reached its end or stopped on the assertion
+define release_bench
+	@git rev-parse -q --verify '$(2)^{commit}' > /dev/null \
+	  || { echo "$(1): commit $(2) is missing"; exit 1; }
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@git archive -o $(3)/rtl.tar $(2) rtl && tar -x -f $(3)/rtl.tar -C $(3) \
+	  || { echo "$(1): the RTL of $(2) can't be written out"; exit 1; }
+	@test -f $(3)/rtl/iris_vpu.sv || { echo "$(1): $(3)/rtl holds no top"; exit 1; }
+	@printf '%s\n' $(BENCH_MODEL) $(sort $(wildcard sim/*.sv)) $$(ls $(3)/rtl/*.sv | sort) tb/iris_vpu_tb.sv > $(3)/bench.f
+	@! grep -q '^rtl/' $(3)/bench.f || { echo "$(1): the file list takes the current RTL"; exit 1; }
 	@failed=0; \
-	for run in $(RELEASE_RUNS); do \
-	  test=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cause=$${rest#*:}; log=$(RELEASE_BUILD)/bench_$$test.log; \
+	for run in $(4); do \
+	  test=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; cause=$${rest#*:}; log=$(3)/bench_$$test.log; \
 	  start=$$(date +%s%N); \
-	  if $(call SIM_RUN,$(RELEASE_BUILD)/bench.f,iris_vpu_tb,$$seed,+test=$$test +seed=$$seed,$$log); then \
-	    echo "$$test: passed on the release 1.2 RTL"; failed=1; continue; fi; \
+	  if $(call SIM_RUN,$(3)/bench.f,iris_vpu_tb,$$seed,+test=$$test +seed=$$seed,$$log); then \
+	    echo "$$test: passed on the release $(5) RTL"; failed=1; continue; fi; \
 	  time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  ending='^BENCH '; \
 	  case $$cause in \
@@ -224,7 +217,29 @@ bench-release-1-2:
 	  if ! printf '%s\n' "$$last" | grep -qE "$$ending"; then \
 	    echo "$$test: stopped before its end: $$last"; tail -3 $$log.err; failed=1; continue; fi; \
 	  scope=$$(grep -m1 -A1 -E "$$expected" $$log | grep -o 'Scope: .*'); \
-	  printf '%-16s fails as expected %7d ms  %s %s\n' $$test $$time "$$first" "$$scope"; \
+	  printf '%-18s fails as expected %7d ms  %s %s\n' $$test $$time "$$first" "$$scope"; \
 	done; \
-	if [ $$failed != 0 ]; then echo "bench-release-1-2: a test did not fail as expected on the release 1.2 RTL"; exit 1; fi; \
-	echo "bench-release-1-2: pass (each test failed on the release 1.2 RTL on its own cause)"
+	if [ $$failed != 0 ]; then echo "$(1): a test did not fail as expected on the release $(5) RTL"; exit 1; fi; \
+	echo "$(1): pass (each test failed on the release $(5) RTL on its own cause)"
+endef
+
+# the load wait, load dispatch rate and shift-from-traffic tests on the release 1.2 RTL, which must each
+# fail there on their own cause: a bench error on the load wait, a bench error on the dispatch rate, and
+# a failed design assertion
+RELEASE_1_2 := cc1ea97
+RELEASE_BUILD ?= build/release_1_2
+RELEASE_RUNS := load_bank_reads:13:load_wait load_rate:14:dispatch_rate shift_reset:15:assertion
+
+# the load behind a buffered result of a bank that is read in every cycle, on the release 1.3 RTL, where
+# the load must outlast its wait bound
+RELEASE_1_3 := 142e6bc
+RELEASE_1_3_BUILD ?= build/release_1_3
+RELEASE_1_3_RUNS := load_behind_result:16:load_wait
+
+.PHONY: bench-release-1-2 bench-release-1-3
+
+bench-release-1-2:
+	$(call release_bench,bench-release-1-2,$(RELEASE_1_2),$(RELEASE_BUILD),$(RELEASE_RUNS),1.2)
+
+bench-release-1-3:
+	$(call release_bench,bench-release-1-3,$(RELEASE_1_3),$(RELEASE_1_3_BUILD),$(RELEASE_1_3_RUNS),1.3)
