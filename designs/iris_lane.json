@@ -59,7 +59,7 @@
    "+test=fp +seed=2",
    "+test=int +seed=3",
    "+test=loads,load_rate +seed=4",
-   "+test=load_early,load_bank_reads +seed=5",
+   "+test=load_early,load_bank_reads,load_behind_result +seed=5",
    "+test=completion +seed=6",
    "+test=reset_core +seed=7",
    "+test=reset_ring,shift_reset +seed=8",
