@@ -25,13 +25,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # every functional port, against the tester's budget
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -max 3000 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -min 0 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -max 3000 [get_ports {wb_* crd_* st_*}]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -min 0 [get_ports {wb_* crd_* st_*}]
+set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -max 3000 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -min 0 [get_ports {iss_* ld_* rst cfg_rm* scan_en}]
+set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -max 3000 [get_ports {wb_* crd_* st_*}]
+set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -min 0 [get_ports {wb_* crd_* st_*}]
 
 # scan data
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.operand_b[8]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {g_fma[1].u_fma.out_result[16]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
