@@ -2,7 +2,7 @@ Iris-VPU design review
 ======================
 
 The plan was reviewed against the requirements before design work began, and
-again later for the cases R10 to R20. Each finding below was shown with a
+again later for the cases R10 to R21. Each finding below was shown with a
 concrete case. The plan and the specification were changed as stated, and no
 requirement was eased. The last column names the testbench run (``+test=``),
 assertion or script that covers the case.
@@ -206,3 +206,21 @@ assertion or script that covers the case.
        own edge.
      - sign-off's slack and sdc checks in ``capture`` at both levels and in
        ``shift`` in the lane, ``make scan-sim`` and its self-test
+   * - R21
+     - high
+     - A load into p2 in the cycle after an FADD into p2 completed with its
+       segment-0 result still in the lane's compute write buffer, while
+       independent operations read bank 2 and wrote bank 1 every cycle and an
+       earlier load into p36 had left results for bank 1 in that buffer. The
+       load's beat waited for the buffered result, but the buffer chose the
+       bank to drain among the banks that no read needed whenever one held a
+       result, so bank 2 was never chosen and the load did not complete while
+       the stream ran (3,000 cycles seen).
+     - A head beat of the load beat buffer that must go first and waits for a
+       buffered result of its bank makes that bank the buffer's drain
+       candidate, ahead of the preference for unread banks, so the result is
+       written first as the plan states. The interface's rule that an unread
+       bank is written in one of any five cycles excludes that case, since
+       the beat's bank then drains in every cycle.
+     - ``load_behind_result`` (fails on the release 1.3 RTL, ``make
+       bench-release-1-3``)

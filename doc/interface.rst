@@ -444,9 +444,11 @@ Where requests meet
    * - results for several banks waiting in one lane's compute write buffer
      - the order between banks is free, within one limit. Register ``p`` lies
        in bank ``p mod 5``, and the buffer holds up to 24 results. While no
-       operation in flight reads a register of a bank and fewer than eight
-       load returns wait in the lane, the lane writes one of that bank's
-       results in at least one of any five consecutive cycles. Once this
+       operation in flight reads a register of a bank, fewer than eight load
+       returns wait in the lane, and the return that heads the lane's load
+       beat buffer has not waited 15 cycles for a buffered result of another
+       bank, the lane writes one of that bank's results in at least one of
+       any five consecutive cycles. Once this
        holds, and while it lasts, a result of that bank waits at most 120
        more cycles.
    * - a store reading a segment being written
