@@ -29,6 +29,21 @@ set scan_en_net [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch [get_cells -of_objects $scan_en_net]
 set_dont_touch $scan_en_net
 
+# port buffers
+# Repair removed the buffer of lsu_st_ready in one run and drove logic from the pin, so every signal
+# pin whose net reaches one buffer or inverter keeps that net as it is.
+set clock_ports {clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # repair at both corners
 estimate_parasitics -placement
 repair_timing_helper
