@@ -11,9 +11,9 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-This is release 1.3, commit 142e6bc, and both levels passed the whole
+This is release 1.4, commit RELEASE_COMMIT, and both levels passed the whole
 sign-off with its release bars in every mode from one clean build of that
-commit (run RL4), in which both levels were laid out anew from the release 1.3
+commit (run RL5), in which both levels were laid out anew from the release 1.4
 RTL and constraints. A figure that names an earlier run was measured on an
 earlier layout and was not measured again. What remains open is listed at the
 end.
@@ -41,7 +41,7 @@ Outline and pins
 
 The block occupies every layer up to M9 over its whole outline. The chip
 connects to it only through the pins below and the bumps on the M9 straps. Pin
-and strap coordinates are read from the top's final layout (run RL4). The
+and strap coordinates are read from the top's final layout (run RL5). The
 straps are those of TR11 and RL1.
 
 .. list-table::
@@ -61,7 +61,7 @@ straps are those of TR11 and RL1.
    * - south
      - M5, M7
      - 20: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
-     - in the channel between lane columns 0 and 1, x = 107.82 to 112.81 um
+     - in the channel between lane columns 0 and 1, x = 112.81 to 117.78 um
    * - north, east
      - none
      -
@@ -127,33 +127,33 @@ peak power.
      - sum
    * - func
      - ``VDD``
-     - 3.94 mV (0.63%)
-     - 4.44 mV (0.70%)
-     - 8.38 mV (1.33%)
+     - 3.92 mV (0.62%)
+     - 5.78 mV (0.92%)
+     - 9.70 mV (1.54%)
    * - func
      - ``VSS``
-     - 3.76 mV (0.60%)
-     - 4.53 mV (0.72%)
-     - 8.29 mV (1.32%)
+     - 3.98 mV (0.63%)
+     - 4.81 mV (0.76%)
+     - 8.79 mV (1.40%)
    * - shift
      - ``VDD``
-     - 1.34 mV (0.21%)
-     - 1.35 mV (0.21%)
-     - 2.69 mV (0.43%)
+     - 1.19 mV (0.19%)
+     - 1.58 mV (0.25%)
+     - 2.77 mV (0.44%)
    * - shift
      - ``VSS``
-     - 1.20 mV (0.19%)
-     - 1.15 mV (0.18%)
-     - 2.35 mV (0.37%)
+     - 1.17 mV (0.19%)
+     - 1.43 mV (0.23%)
+     - 2.60 mV (0.41%)
 
-These figures are from the layouts of run RL4 (``make reports``), with the bumps
+These figures are from the layouts of run RL5 (``make reports``), with the bumps
 above. The lane's figures were solved on the lane's final layout of the same
 run and do not change with the top's grid or bumps. The functional peak takes flop
 toggle rates from the workload's FMA stream and every SRAM at 3 mW, and shift
 toggles every flop with probability 0.5 a cycle and every SRAM at 0.3 mW. The
 SRAM power is a fixed figure and not a model, so the drop figures are
 estimates. At 1.25 times the functional peak the block draws 298.75 mW, or
-474 mA on each rail, and 65.50 mW in shift (run RL4).
+474 mA on each rail, and 64.75 mW in shift (run RL5).
 
 Clocks
 ------
@@ -193,19 +193,19 @@ netlist and both levels' extraction) at the slow corner.
      - measured
      - run
    * - latest arrival at any flop (insertion delay)
-     - 434.2 ps
-     - RL4
+     - 399.7 ps
+     - RL5
    * - spread of arrivals over all flops (skew)
-     - 63.3 ps
-     - RL4
+     - 44.5 ps
+     - RL5
    * - latest arrival at any flop at FF
-     - 282.8 ps
-     - RL4
+     - 262.5 ps
+     - RL5
    * - lane clock pin to the lane's flops, early to late, lane alone
-     - 150.0 to 210.8 ps
-     - RL4
+     - 138.4 to 202.8 ps
+     - RL5
 
-The earliest late arrival at a flop is therefore 370.9 ps after the ``clk``
+The earliest late arrival at a flop is therefore 355.2 ps after the ``clk``
 edge. The spare flops are leaves of the same tree and are counted. The ring node's flops on ``ring_clk`` are not part of these figures, and
 the insertion delay of ``ring_clk`` has not been recorded in a run. The block's
 Liberty views time every arc from the clock pin and carry no source latency,
@@ -280,7 +280,7 @@ resets are asynchronous at the pins and have no hold check in ``func``.
 Sign-off timed the top on the lane's views within these budgets in all three
 modes at SS, TT and FF without a failing path (run RL4). The flat block's
 worst slack at each interface in ``func``, setup at SS and hold at SS or FF, was as
-follows (``make reports`` on the layouts of run RL4).
+follows (``make reports`` on the layouts of run RL5).
 
 .. list-table::
    :header-rows: 1
@@ -294,38 +294,38 @@ follows (``make reports`` on the layouts of run RL4).
    * - dispatch
      - in
      - 590 ps
-     - +163.5 ps
-     - +16.9 ps
+     - +173.3 ps
+     - +20.2 ps
    * - dispatch
      - out
      - 590 ps
-     - +139.4 ps
-     - +108.2 ps
+     - +204.8 ps
+     - +95.9 ps
    * - completion
      - out
      - 590 ps
-     - +159.1 ps
-     - +64.3 ps
+     - +122.6 ps
+     - +74.4 ps
    * - load/store
      - in
      - 470 ps
-     - +120.9 ps
-     - +3.9 ps
+     - +148.8 ps
+     - +8.9 ps
    * - load/store
      - out
      - 470 ps
-     - +118.0 ps
-     - +51.1 ps
+     - +139.8 ps
+     - +50.5 ps
    * - ring
      - in
      - 2,250 ps
-     - +2,144.3 ps
-     - +49.3 ps
+     - +2,092.3 ps
+     - +66.0 ps
    * - ring
      - out
      - 2,250 ps
-     - +2,282.4 ps
-     - +100.7 ps
+     - +2,313.7 ps
+     - +110.6 ps
 
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
@@ -458,7 +458,7 @@ flops form 40 chains in four stagger groups.
 
 No chain crosses a lane or a group. Each lane chain holds 1,712 or 1,713
 flops in the lane's final layout, and each of the top's eight chains 1,532
-flops (run RL4). The spare flops stand outside every chain.
+flops (run RL5). The spare flops stand outside every chain.
 
 The test sequence is as follows.
 
@@ -502,14 +502,14 @@ The test sequence is as follows.
      - measured
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
-     - 2,329.6 ps
-     - RL4
+     - 2,315.1 ps
+     - RL5
    * - hold slack in ``shift`` at SS and FF
-     - +24.0 ps, +1.8 ps
-     - RL4
+     - +23.3 ps, +9.7 ps
+     - RL5
    * - hold slack in ``capture`` at FF
-     - +1.8 ps (a chain hop in the load queue)
-     - RL4
+     - +9.7 ps (a chain hop in a lane's operand queue)
+     - RL5
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
 of both levels and opens with two comment lines. Each chain then has a line of
@@ -517,7 +517,7 @@ the form
 
 .. code-block:: text
 
-   chain 9 group 0 u_lane0 scan_in[9] scan_out[9] 1712 non-inverting
+   chain 9 group 0 u_lane0 scan_in[9] scan_out[9] 1713 inverting
 
 giving the chain, its group, the partition, its ports, its length and its
 polarity, followed by its flops one to a line, indented, from ``scan_in`` to
@@ -641,8 +641,8 @@ with flat timing within 6 ps in every clock group (setup at SS, hold at FF),
 every clock-to-output arc falls from SS to FF, both abstracts' pins and supply
 pins match the routed layouts, and the chain map matches both netlists and
 the shift simulation. Both timing sessions read the view SDC of their corner,
-so both count every budget from the same register, and on the views of run RL4 the
-largest difference was -0.5 ps (setup out of the lanes at SS). With the
+so both count every budget from the same register, and on the views of run RL5 the
+largest difference was -1.2 ps (setup out of the lanes at SS). With the
 helper-based constraints it had been -5.6 ps on the ``rst_n`` paths: the
 helper takes the register nearest the mean arrival of the registers that a
 session sees, which on the lane's views are the top's alone and in flat
@@ -668,7 +668,7 @@ Open items
 ----------
 
 The sign-off's pending list holds no item, and both levels passed their
-release runs (RL4). The following are not met or rest on an estimate.
+release runs (RL5). The following are not met or rest on an estimate.
 
 - The top's own logic is 45,002 cells after synthesis (run RL4) against its
   planned 17,000, as the Iris-VPU design review records (R15).
@@ -683,9 +683,13 @@ release runs (RL4). The following are not met or rest on an estimate.
   toggle, because sign-off accepts no unclocked register.
 - Every arc through an SRAM rests on the typical-only model, and the power
   and drop figures on the SRAMs' fixed power.
-- The lane's equivalence check leaves 200 of 21,032 compare points, at the
-  SRAM pins and the FMA's first stage, to 20,000 random cycles (run RL4).
-- Hold at FF is thin: +1.0 ps at the top by sign-off and +1.8 ps flat, on a
-  scan chain hop between two load-queue flops (``u_lq.row_mask``), which
-  every mode times, and +3.9 ps flat at the load data inputs (run RL4).
+- The lane's equivalence check leaves 192 of 21,032 compare points, at the
+  SRAM pins, the FMA's first stage and the compute write buffer's drain
+  pointer and entry order, to 20,000 random cycles (run RL5).
+- Hold at FF is thin: +1.0 ps at the top by sign-off, on a scan chain hop
+  between two load-queue flops (``u_lq.row_mask``), which every mode times
+  (run RL4), and +8.9 ps flat at the load data inputs
+  (``u_ldst.load_in_data``) in ``func`` and +9.7 ps flat in ``shift`` and
+  ``capture``, on a scan chain hop into an operand queue flop of every lane
+  (run RL5).
 - The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.
