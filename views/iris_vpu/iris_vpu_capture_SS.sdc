@@ -31,15 +31,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # every other port, against the first group's clock
 # The resets act straight on the flops in test mode, so they take a budget like any input.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_valid disp_op* lsu_* ring_in_* rst_n ring_rst_n scan_en} -filter {direction == input}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -max 3000 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_ready cmpl_* lsu_* ring_out_*} -filter {direction == output}]
 
 # scan data, against the first group's clock
 # Capture pulses the four test clocks together, and the roots give every column scan_clk0, so the
 # scan ports of every group are timed against it.
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.g_slot[6].data[326]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock scan_clk0 -reference_pin [get_pins {u_ldst.lsu_st_data[240]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]

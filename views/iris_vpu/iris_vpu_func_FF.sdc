@@ -23,36 +23,36 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # dispatch and completion
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 590 [get_ports {disp_valid disp_op*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports {disp_valid disp_op*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 590 [get_ports {disp_ready cmpl_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports {disp_ready cmpl_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 590 [get_ports {disp_valid disp_op*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_valid disp_op*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 590 [get_ports {disp_ready cmpl_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports {disp_ready cmpl_*}]
 
 # load/store unit
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 470 [get_ports lsu_* -filter {direction == input}]
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports lsu_* -filter {direction == input}]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 470 [get_ports lsu_* -filter {direction == output}]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports lsu_* -filter {direction == output}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 470 [get_ports lsu_* -filter {direction == input}]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports lsu_* -filter {direction == input}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 470 [get_ports lsu_* -filter {direction == output}]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports lsu_* -filter {direction == output}]
 
 # configuration ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_out_*]
 
 # scan data
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 353 [get_ports scan_in*]
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -max 353 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 353 [get_ports scan_in*]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -max 353 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # resets
 # Both resets are asynchronous at the pins and enter their own domains through synchronizers, so
 # each is bounded by one period of the clock that samples it and has no hold check.
 # Each pin takes an input delay on its own clock only to give the bound a start.
-set_input_delay -clock clk -reference_pin [get_pins {u_vsa.valid_bits[146]$_SDFF_PP1_/CLK}] 0 [get_ports rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.status_count[3]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_lq.count[0][154]$_DFFE_PP_/CLK}] 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -max 2250 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.address[0]$_DFFE_PP_/CLK}] -min 0 [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
