@@ -11,7 +11,7 @@ What is seen at the ports is specified in the Iris-VPU interface, and the
 structure behind it in the Iris-VPU plan. Each measured figure below names the
 run that made it, as listed in Runs.
 
-This is release 1.4, commit RELEASE_COMMIT, and both levels passed the whole
+This is release 1.4, commit 78ac78f, and both levels passed the whole
 sign-off with its release bars in every mode from one clean build of that
 commit (run RL5), in which both levels were laid out anew from the release 1.4
 RTL and constraints. A figure that names an earlier run was measured on an
@@ -193,19 +193,19 @@ netlist and both levels' extraction) at the slow corner.
      - measured
      - run
    * - latest arrival at any flop (insertion delay)
-     - 399.7 ps
+     - 403.0 ps
      - RL5
    * - spread of arrivals over all flops (skew)
-     - 44.5 ps
+     - 47.9 ps
      - RL5
    * - latest arrival at any flop at FF
-     - 262.5 ps
+     - 267.1 ps
      - RL5
    * - lane clock pin to the lane's flops, early to late, lane alone
      - 138.4 to 202.8 ps
      - RL5
 
-The earliest late arrival at a flop is therefore 355.2 ps after the ``clk``
+The earliest late arrival at a flop is therefore 355.1 ps after the ``clk``
 edge. The spare flops are leaves of the same tree and are counted. The ring node's flops on ``ring_clk`` are not part of these figures, and
 the insertion delay of ``ring_clk`` has not been recorded in a run. The block's
 Liberty views time every arc from the clock pin and carry no source latency,
@@ -278,7 +278,7 @@ lane, because those clocks reach no register of the top outside the lanes. The
 resets are asynchronous at the pins and have no hold check in ``func``.
 
 Sign-off timed the top on the lane's views within these budgets in all three
-modes at SS, TT and FF without a failing path (run RL4). The flat block's
+modes at SS, TT and FF without a failing path (run RL5). The flat block's
 worst slack at each interface in ``func``, setup at SS and hold at SS or FF, was as
 follows (``make reports`` on the layouts of run RL5).
 
@@ -294,38 +294,38 @@ follows (``make reports`` on the layouts of run RL5).
    * - dispatch
      - in
      - 590 ps
-     - +173.3 ps
-     - +20.2 ps
+     - +161.2 ps
+     - +16.9 ps
    * - dispatch
      - out
      - 590 ps
-     - +204.8 ps
-     - +95.9 ps
+     - +226.7 ps
+     - +78.5 ps
    * - completion
      - out
      - 590 ps
-     - +122.6 ps
-     - +74.4 ps
+     - +153.4 ps
+     - +70.0 ps
    * - load/store
      - in
      - 470 ps
-     - +148.8 ps
-     - +8.9 ps
+     - +151.4 ps
+     - +16.6 ps
    * - load/store
      - out
      - 470 ps
-     - +139.8 ps
-     - +50.5 ps
+     - +148.5 ps
+     - +42.4 ps
    * - ring
      - in
      - 2,250 ps
-     - +2,092.3 ps
-     - +66.0 ps
+     - +2,089.1 ps
+     - +66.4 ps
    * - ring
      - out
      - 2,250 ps
-     - +2,313.7 ps
-     - +110.6 ps
+     - +2,304.3 ps
+     - +103.4 ps
 
 The load data inputs have the least hold margin. A neighbour that drives them
 must hold them at least as long as the budget assumes.
@@ -502,13 +502,13 @@ The test sequence is as follows.
      - measured
      - run
    * - group edges at the flops, smallest spacing (at least 2 ns)
-     - 2,315.1 ps
+     - 2,309.8 ps
      - RL5
    * - hold slack in ``shift`` at SS and FF
-     - +23.3 ps, +9.7 ps
+     - +22.5 ps, +9.1 ps
      - RL5
    * - hold slack in ``capture`` at FF
-     - +9.7 ps (a chain hop in a lane's operand queue)
+     - +7.7 ps (``lsu_st_data`` against its budget)
      - RL5
 
 The chain map (``iris_vpu_scan_chains.txt``) is written from the final layouts
@@ -551,7 +551,7 @@ spares and the tie nets are marked do-not-touch.
 .. figure:: images/iris_lane_spares.png
    :width: 50%
 
-   The lane's final layout in run RL4, cells in grey, the five SRAM banks at
+   The lane's final layout in run RL5, cells in grey, the five SRAM banks at
    the sides and the 14 spare islands marked in green (``make spare-pictures``
    also draws the top's 28).
 
@@ -670,7 +670,7 @@ Open items
 The sign-off's pending list holds no item, and both levels passed their
 release runs (RL5). The following are not met or rest on an estimate.
 
-- The top's own logic is 45,002 cells after synthesis (run RL4) against its
+- The top's own logic is 45,037 cells after synthesis (run RL5) against its
   planned 17,000, as the Iris-VPU design review records (R15).
 - Two mutants survive at each level that no port-level test can see: an
   inverted clock at one load-buffer slot's clock gate (both levels), the
@@ -686,10 +686,8 @@ release runs (RL5). The following are not met or rest on an estimate.
 - The lane's equivalence check leaves 192 of 21,032 compare points, at the
   SRAM pins, the FMA's first stage and the compute write buffer's drain
   pointer and entry order, to 20,000 random cycles (run RL5).
-- Hold at FF is thin: +1.0 ps at the top by sign-off, on a scan chain hop
-  between two load-queue flops (``u_lq.row_mask``), which every mode times
-  (run RL4), and +8.9 ps flat at the load data inputs
-  (``u_ldst.load_in_data``) in ``func`` and +9.7 ps flat in ``shift`` and
-  ``capture``, on a scan chain hop into an operand queue flop of every lane
-  (run RL5).
+- Hold at FF is met with margins of 7.7 to 9.1 ps: +8.9 ps at the top by
+  sign-off and +9.1 ps flat in ``func`` and ``shift``, both on a scan chain hop
+  between two load/store slot flops (``u_ldst.g_slot``), which every mode
+  times, and +7.7 ps flat at ``lsu_st_data`` in ``capture`` (run RL5).
 - The outer ``VSS`` bump pads stand 0.44 um inside the die's edges.
