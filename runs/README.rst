@@ -66,4 +66,11 @@ TS4        ab3f051  iris_vpu  sign-off, part   +109   0        +1.0   --       -
 TS5        142e6bc  iris_vpu  sign-off, part   +109   0        +1.0   --       --        9,467    --     15 checks pass; record in RL4
 RL4        142e6bc  iris_lane release build    +32    0        +9.0   0        0         8,873    32,597 release 1.3: SIGNOFF PASS with --release (lock N/A, see RL4)
 RL4        142e6bc  iris_vpu  release build    +109   0        +1.0   0        0         9,467    62,376 release 1.3: SIGNOFF PASS with --release
+LS7        f170003  iris_lane sign-off, part   --     --       --     --       --        --       --     FAIL: electrical (scan_en pin buffer removed by repair)
+LS8        92765e0  iris_lane sign-off         +34    0        +8.8   0        0         8,835    32,095 FAIL: record only (wire length 3.9% shorter)
+LS9        92765e0  iris_lane sign-off         +34    0        +8.8   0        0         8,835    32,095 SIGNOFF PASS with --record
+TS6        92765e0  iris_vpu  sign-off, part   --     --       --     --       --        --       --     FAIL: electrical (lsu_st_ready pin buffer removed)
+TS7        678d5b6  iris_vpu  sign-off         +146   0        +8.9   0        0         9,640    63,206 SIGNOFF PASS with --record
+RL5        78ac78f  iris_lane release build    +34    0        +8.8   0        0         8,835    32,095 release 1.4: SIGNOFF PASS with --release, lock included
+RL5        78ac78f  iris_vpu  release build    +146   0        +8.9   0        0         9,640    63,206 release 1.4: SIGNOFF PASS with --release
 ========== ======== ========= ================ ====== ======== ====== ======== ========= ======== ====== ====
